@@ -95,7 +95,12 @@ with the new list (``--only slack,clocks,electrical``) read::
     PASS  slack        54 of 54 items passed, 312 s
     PASS  clocks       24 of 24 items passed, 1872 s
 
-The whole command was not run again with the new list. The two failures::
+The whole command was then run again on the same block with the new list
+and ``--record``, which wrote runs/signoff.csv. Its verdict::
+
+    SIGNOFF OPEN rseq (not signed off): 26 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two open checks, with the same figures in both runs::
 
     FAIL  electrical   16 of 19 items passed, 455 s
             fail slew/func/FF: 18 pins over; worst g_lane[6].u_ingress.pin_data_q[1]$_DFF_P_/SE 0.3338 ns (at most 0.32)
