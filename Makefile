@@ -22,9 +22,14 @@ early: flow-place
 
 # Whole sign-off, outside CI
 # The command runs first, and the project's own checks run after it whatever
-# its verdict, so that one make run reports every miss.
+# its verdict, so that one make run reports every miss. The run fails if
+# either part failed.
 .PHONY: signoff signoff-run own-checks
-signoff: signoff-run own-checks
+signoff: flow-final
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  exit $$status
 
 signoff-run: flow-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/rseq

@@ -6,7 +6,9 @@ and who read only the requirements and the plan. Each worked concrete cases
 and reported faults with a failing case. A second reading of the plan and
 the requirements added cases S1 to S6. The table keeps each case, its
 severity, the fix or the reason for none, and the bench run or flow run that
-covers it. Run names are the testbench's ``+test=`` names.
+covers it. Run names are the testbench's ``+test=`` names. The power grid
+was changed after the first full sign-off pass, and that change was reviewed
+in the same way (cases P1 to P3).
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +176,27 @@ covers it. Run names are the testbench's ``+test=`` names.
        constraints add it to the uncertainty of every path between the
        clocks in both directions.
      - sign-off ``timing`` in every mode
+   * - P1
+     - The block is judged against the whole 2.5% drop from ideal bumps.
+       At 2.4% it would pass and leave 0.7 mV for the bumps, pads and the
+       chip's grid, 44 mOhm at the 16 mA of each VDD bump.
+     - serious
+     - The block takes 2.0% from the bumps and leaves 0.5% to the chip.
+       Sign-off holds the block's share as a goal on its drop figure.
+     - sign-off ``ir`` and ``goals``
+   * - P2
+     - The plan puts supply pins on M8, but the grid has pins on M9 only and
+       the abstract blocks M8 over the whole block, so a chip M8 strap would
+       reach no pin.
+     - minor
+     - The plan and the integration notes say that the pins are the M9
+       straps and that the chip runs no M8 over the block.
+     - integration notes, Power
+   * - P3
+     - A chip M9 strap of 1.6 um over a 1.4 um pin leaves exactly the 1 um
+       that long M9 shapes need to the next strap of the other rail, and a
+       wider or shifted strap breaks M9.S.8.
+     - minor
+     - The integration notes limit chip straps over the block to 1.4 um,
+       centred on the pins.
+     - integration notes, Power

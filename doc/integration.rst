@@ -82,15 +82,23 @@ block's Liberty views carry the remaining arcs.
 Power
 -----
 
-The block's supply pins lie on its M8 and M9 straps, at the chip's pitch of
-25 um. The chip's grid lands on them. The static drop inside the block is
+The block's supply pins are its M9 straps, which are 1.4 um wide and stand
+every 5 um, a fifth of the chip's pitch of 25 um and in phase with it, so the
+chip's M9 straps land on them. A chip strap over the block must be at most
+1.4 um wide and centred on a pin, because the next strap of the other rail is
+1.1 um away and long M9 shapes need 1 um. The pins end 2.15 um inside the north
+and south edges. The abstract covers the whole block on
+M8, so the chip runs no M8 over it. The static drop inside the block is
 judged with the chip's bumps as the feed, placed as in the table below. Each
-bump stands on one of the block's M9 straps of its rail and feeds it at
-points 2 um apart over a 16 um square pad. The positions count from the
-block's origin. A wider bump pitch, a smaller pad or bumps off the straps
-raise the drop and must be checked again. The macro power in that analysis is
-the kit's Liberty figure for each SRAM. The drop limit of 2.5% per rail is
-shared between the chip's grid and the block, because the two drops add.
+bump's 16 um pad joins the block's M9 straps of its rail under it (three of
+them) and feeds each at points 2 um apart. The positions count from the
+block's origin. A wider bump pitch, a smaller pad or a pad that joins fewer
+straps raises the drop and must be checked again. The macro power in that
+analysis is the kit's Liberty figure for each SRAM with the specification's
+1.5 mW added. The drop limit of 2.5% per rail is shared between the chip's
+grid and the block, because the two drops add. The block takes 2.0% from the
+bumps, which sign-off holds as a goal, and the bumps, their pads and the
+chip's grid over the block must stay within the other 0.5% (3.5 mV).
 
 .. list-table::
    :header-rows: 1

@@ -312,13 +312,25 @@ Power and clock
 
 Routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over the
 logic, M5 straps across each macro's M4 supply pins, M7 straps, and M8 and M9
-straps at the chip's pitch, on which the block's supply pins sit and the
-chip's grid lands. The static drop is judged from the chip's bumps, within
-2.5% on each rail. The plan assumed 1.5 mW for each macro, and the kit's
-typical Liberty gives about 5 mW, which the analysis uses. Each bump is fed as several
-points over its pad's footprint on the M9 straps. The block runs at about 2
-W/mm2, so the upper straps are sized for about 2%, and the bump pitch that
-this assumes, 50 um per rail at most, is in the integration notes.
+straps. The block's supply pins are its M9 straps, and the chip's M9 grid
+lands on them. The M8 and M9 straps are 1.4 um wide and stand every 5 um, a
+fifth of the chip's pitch and in phase with it, so every chip strap lands on
+one of ours. Over the block the chip has no M8 of its own. The
+kit's M8 and M9 are as resistive as M7 (0.4 ohm per square), and with one
+1.6 um strap per rail at the chip's pitch the drop from the bumps was 6.2%,
+almost all of it in those two layers.
+
+The specification's drop limit of 2.5% on each rail is shared with the chip,
+because the two drops add. The block takes 2.0%, judged from the chip's bumps,
+and leaves 0.5% to the bumps, their pads and the chip's grid. At the 16 mA
+that each VDD bump carries, that share allows about 200 mOhm a bump.
+The analysis takes each macro's power from the kit's typical Liberty (2.3 to
+4.4 mW at the workload) and adds the specification's estimate of 1.5 mW, so
+it counts 3.8 to 5.9 mW a macro and the block at about 4 W/mm2, which is
+pessimistic against the 1.5 mW that the specification assumes. Each bump's
+pad joins every strap of its rail under it, and is fed as points over the
+pad's footprint on those M9 straps. The bump pitch that this assumes, 50 um
+per rail at most, is in the integration notes.
 
 The core clock enters at the south middle and is built as one tree with its
 wire on M5. The macros' clock pins are hung on the register tree after it is

@@ -44,7 +44,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Timing repair
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 10 ps, because the routed block lost up to 10 ps
+# against global routing on its worst paths. Slews are repaired to 10% under
+# the limit, because detailed routing put a few scan-enable branches, whose
+# far ends hang on M2 and M3, 5% over the limit at the fast corner.
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 10
 # Hold keeps 15 ps in hand, because flat timing of the chip reads a block's
 # hold a few ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 15

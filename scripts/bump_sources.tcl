@@ -1,12 +1,13 @@
 # Bump feed points for the drop analysis
 # Usage: DESIGN=2_floorplan.odb CONFIG=signoff/rseq.toml openroad -exit scripts/bump_sources.tcl
 #
-# The chip's bumps sit on our M9 straps, 50 um apart on each rail. VDD bumps
-# stand on every second VDD strap from the west, VSS bumps on every second
-# VSS strap from the west, with the VSS rows half a pitch below the VDD
-# rows, so that both rails have a row within 25 um of the block's north and
-# south edges. Each bump feeds its strap at points 2 um apart over its 16 um
-# pad. The points replace the generated part of the sign-off configuration.
+# The chip's bumps stand 50 um apart on each rail, VDD on columns from
+# x = 20.91 um and rows from y = 37.5 um, VSS on columns from x = 8.41 um and
+# rows from y = 12.5 um, so that the VSS rows lie within 12.5 um of the
+# block's north and south edges. Each column lies on one of our M9 straps of
+# its rail. A bump's 16 um pad joins every strap of its rail under it, and
+# feeds each of them at points 2 um apart. The points replace the generated
+# part of the sign-off configuration.
 set pitch 50.0
 set pad 16.0
 set step 2.0
@@ -14,6 +15,8 @@ set step 2.0
 read_db $::env(DESIGN)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($units)}]
 
 proc straps {block net_name units} {
   set found {}
@@ -31,18 +34,30 @@ proc straps {block net_name units} {
 }
 
 set lines {}
-foreach {net_name first_strap first_y} {VDD 0 37.5 VSS 0 12.5} {
+foreach {net_name first_x first_y} {VDD 20.91 37.5 VSS 8.41 12.5} {
   set points {}
   set bumps 0
   set all [straps $block $net_name $units]
-  for {set index $first_strap} {$index < [llength $all]} {incr index 2} {
-    lassign [lindex $all $index] x low high
+  for {set column $first_x} {$column < $die_width} {set column [expr {$column + $pitch}]} {
+    set under {}
+    foreach strap $all {
+      if {abs([lindex $strap 0] - $column) <= $pad / 2} {
+        lappend under $strap
+      }
+    }
+    if {![llength [lmap strap $under {expr {abs([lindex $strap 0] - $column) < 0.01 ? 1 : [continue]}}]]} {
+      error "$net_name bump column at $column um has no M9 strap of its rail"
+    }
+    set high [tcl::mathfunc::max {*}[lmap strap $under {lindex $strap 2}]]
     for {set y $first_y} {$y - $pad / 2 < $high} {set y [expr {$y + $pitch}]} {
       incr bumps
-      for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
-        set point_y [expr {$y + $offset}]
-        if {$point_y < $low || $point_y > $high} continue
-        lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+      foreach strap $under {
+        lassign $strap x low top
+        for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
+          set point_y [expr {$y + $offset}]
+          if {$point_y < $low || $point_y > $top} continue
+          lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+        }
       }
     }
   }

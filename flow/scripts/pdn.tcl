@@ -7,9 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Block grid
-# The chip's M8 and M9 straps land on ours, so those two layers keep the
-# chip's pitch and carry the block's supply pins on M9.
+# The chip's M8 and M9 straps land on ours, so our straps on those two layers
+# stand at a fifth of the chip's pitch, in phase with it, and carry the
+# block's supply pins on M9. At the chip's pitch alone, 1.6 um straps dropped
+# 6.2% from the bumps, because the kit's M8 and M9 are as resistive as M7.
+# The 1.4 um width keeps the 1 um space that long straps need between rails.
 set chip_pitch $::env(POWER_STRAP_PITCH)
+set top_pitch [expr {$chip_pitch / 5}]
 define_pdn_grid -name block -voltage_domains CORE -pins M9
 
 # Rails
@@ -20,8 +24,8 @@ add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid block -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid block -layer M8 -width 1.6 -pitch $chip_pitch -offset [expr {$chip_pitch / 4}]
-add_pdn_stripe -grid block -layer M9 -width 1.6 -pitch $chip_pitch -offset [expr {$chip_pitch / 4}]
+add_pdn_stripe -grid block -layer M8 -width 1.4 -pitch $top_pitch -offset [expr {$top_pitch / 4}]
+add_pdn_stripe -grid block -layer M9 -width 1.4 -pitch $top_pitch -offset [expr {$top_pitch / 4}]
 
 # Vias
 # V6 and V7 arrays at the default pitch stand 34 nm apart against a rule of
