@@ -67,3 +67,12 @@ Runs
      - 0
      - 0
      - 8,207 um2 of cells, 57.3% utilization
+   * - sign-off with the new power grid (signoff-grid.rst)
+     - b33fac0
+     - GDS, ECO, sign-off PASS
+     - +27.4
+     - 0
+     - +2.52
+     - 0
+     - 0
+     - 8,218 um2 of cells, 57% utilization
