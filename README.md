@@ -9,55 +9,59 @@ ASAP7 at 800 MHz with 17 SRAM macros, full scan and a memory BIST.
 
 ![routed block](runs/routed.png)
 
-The picture is the routed block of the full sign-off pass (run record "Full
-sign-off pass" in `runs/`): epoch buffers and lanes (blue) on the west, the
-merge tree (cyan), the account and limit banks in two facing columns around
-the engine (red), the price memory, the sequencer (pink) on the east and the
-registers (orange) to the south.
+The picture is the routed block of the passing sign-off run (run record
+"Sign-off with the new power grid" in `runs/`): epoch buffers and lanes
+(blue) on the west, the merge tree (cyan), the account and limit banks in two
+facing columns around the engine (red), the price memory, the sequencer
+(pink) on the east and the registers (orange) to the south.
 
-**Status: not signed off.** The block is routed to GDS at 1.25 ns. The full
-sign-off pass (flow and scripts of commit 757f22d) passed 25 checks of the
-sign-off command, among them DRC, LVS, equivalence, gate simulation,
-coverage, crossings, clocks, and setup and hold in every mode and corner.
-Two checks miss: static IR drop with the chip's bumps as the feed (6.15% on
-VDD against 2.5%) and the slew of 18 scan-enable pins at FF (333.8 ps
-against 320 ps). Both stand in `signoff/pending` with their figures. The
-project's own scripts (four-state run, scan shift through all 40 chains,
-implementation targets) pass. The RTL is frozen at commit e79faf4.
+**Status: signed off.** The block of commit b33fac0 (flow, constraints and
+scripts; RTL frozen at e79faf4) is routed to GDS at 1.25 ns, and the whole
+sign-off command reads SIGNOFF PASS on it with an empty pending list: 28
+checks pass, among them DRC, LVS, equivalence, gate simulation, coverage,
+crossings, clocks, electrical limits, static IR drop from the chip's bumps,
+and setup and hold in every mode and corner. The project's own scripts
+(four-state run, scan shift through all 40 chains, implementation targets)
+pass on the same block. `make signoff` was run in one go from a
+clean checkout with an empty build folder, 1 hour 42 minutes on 8 threads.
+It rebuilt a byte-identical routed database, read SIGNOFF PASS with the
+record check against `runs/signoff.csv`, and passed the own scripts.
 
 ## Targets and results
 
-Figures are from the full sign-off pass (run record "Full sign-off pass" in
-`runs/`, flow of commit 757f22d) unless another run is named. SRAM timing
-and power rest on the kit's abstract, typical-only views, so those figures
-are estimates.
+Figures are from the passing sign-off run (run record "Sign-off with the new
+power grid" in `runs/`, flow of commit b33fac0, figures recorded in
+`runs/signoff.csv` at commit c5de62e) unless another run is named. SRAM
+timing and power rest on the kit's abstract, typical-only views, so those
+figures are estimates.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | WNS +0.65 ps in `func` and `mbist`, +5.57 ns in `shift` |
-| hold at FF | 0 ps or better | +1.70 ps in every mode |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | WNS +27.4 ps in `func` and `mbist`, +5.68 ns in `shift` |
+| hold at FF | 0 ps or better | +2.52 ps in every mode |
 | modes | `func`, `mbist` at 800 MHz, `shift` at 100 MHz | all three timed at SS, TT and FF |
 | throughput | 1,000 decisions per 1,000 cycles | 1000 (bench `workload`) |
 | close to first decision | 16 cycles at most | 12 (bench `workload`) |
 | full MBIST run | 25,000 cycles at most, all 17 macros | 11,146 cycles, all pass; each macro's fail bit shown (bench `mbist`, `mbist_faults`) |
-| scan | at most 40 chains, none over 400 flops | 40 chains of 94 to 361 flops, one clock each; shift simulation passes on the routed netlist |
-| size | about 50,000 cells, 17 macros | 42,900 after synthesis, 51,921 placed and routed, 17 macros |
-| outline | rectangle, aspect 1 to 1.4, 52% starting | core 143.9 x 159.8 um, aspect 1.11, 51.4% at the floorplan, 57.3% routed |
+| scan | at most 40 chains, none over 400 flops | 40 chains of 94 to 384 flops, one clock each; shift simulation passes on the routed netlist |
+| size | about 50,000 cells, 17 macros | 42,900 after synthesis, 52,150 placed and routed, 17 macros |
+| outline | rectangle, aspect 1 to 1.4, 52% starting | core 143.9 x 159.8 um, aspect 1.11, 51.4% at the floorplan, 57.4% routed |
 | routing | M1 to M7, M8 and M9 for power | signal routing M2 to M7, 0 router violations, DRC clean |
-| SLVT share | 35% of cells at most | 1.2% |
-| clock-pin slew at TT | 60 ps | 44.4 ps |
-| port-register skew | 5% of the period | 46.3 ps (sign-off), 44.3 ps at SS in the target check |
-| static IR drop | 2.5% per rail | VDD 6.15%, VSS 3.94%, fed at bumps of 50 um pitch (open) |
-| pin slew | Liberty limits | 18 scan-enable pins at 333.8 ps against 320 ps at FF (open) |
-| power at the workload | | 101.4 mW, of which 90.1 mW from the macros' Liberty |
+| SLVT share | 35% of cells at most | 1.1% |
+| clock-pin slew at TT | 60 ps | 55.1 ps |
+| port-register skew | 5% of the period | 38.4 ps at SS |
+| static IR drop | 2.5% per rail, shared with the chip | VDD 1.72%, VSS 1.72% from bumps of 50 um pitch, against the block's share of 2.0% |
+| pin slew | Liberty limits (320 ps) | 282.2 ps at SS, 279.4 ps at FF |
+| power at the workload | | 101.3 mW, about 90 mW of it from the macros' Liberty |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification (Jambi-RSEQ interface), the design plan, the review
-  table and the integration notes, in `doc/`. The RTL freeze is declared in
-  the specification, at commit e79faf4.
+  table (with cases P1 to P3 of the power grid change) and the integration
+  notes, in `doc/`. The RTL freeze is declared in the specification, at
+  commit e79faf4.
 - The RTL of every unit at full size, with the reference model and a
   self-checking testbench of eleven runs, all passing, 30 of 30 mutants and
   20 of 20 control mutants caught, and 100% of lines and branches covered.
@@ -70,33 +74,30 @@ Closed:
 - Scan chains cut by the min-cut partitioning that the plan cites, and the
   scan chain description for integration (`make scan-description`; its
   summary is `doc/scan_chains.rst`).
-- Hold and clock-pin slew, which the first whole sign-off run missed.
-- The hand-off views (`make handoff`, run on the routed block of this pass):
-  the LEF abstract, Liberty views at the slow and at the fast corner, each
-  written in a session of its own (clock to `egr_valid` rises in 430 ps at
-  SS and 261 ps at FF), the netlist, SPEF, GDS and constraints by mode.
+- The whole sign-off (SIGNOFF PASS) and the project's own scripts, run by
+  `make signoff` after the sign-off command: the four-state Icarus run, the
+  scan shift simulation and the implementation target check, each with a
+  bad-input case that must fail. Flat timing across a hierarchy has no
+  second level here, because the block is flat.
+- Static IR drop from the chip's bumps, after the M8 and M9 straps went to
+  a fifth of the chip's pitch, and the scan-enable slew, after repair with
+  a slew margin.
+- The hand-off views (`make handoff`, run on the signed-off block): the LEF
+  abstract, Liberty views at the slow and at the fast corner, each written
+  in a session of its own, the netlist, SPEF, GDS and constraints by mode.
   They rest on the typical-only SRAM views, so their macro arcs are
-  estimates.
-- The project's own sign-off scripts, run by `make signoff` after the
-  sign-off command: the four-state Icarus run, the scan shift simulation
-  and the implementation target check, each with a bad-input case that must
-  fail. Flat timing across a hierarchy has no second level here, because
-  the block is flat.
+  estimates. Nothing at a higher level has read them yet.
 
 Open:
 
-- Static IR drop with the chip's bumps as the feed. Most of the drop lies in
-  the block's own grid next to the macros, which the kit's Liberty puts at
-  about 5 mW each. The macro grid's M5 straps and the M9 straps need
-  widening, which means a new floorplan and a full run.
-- Scan-enable slew at FF on one branch net in lane 6. The net needs a split
-  by a routing ECO. The ECO stage's routing left 8 shorts when it was tried
-  with delay cells, so its hold margin stays at 0.
-- Setup margin is +0.65 ps at SS; its worst paths were not read in this pass.
-- This pass built the block stage by stage in one cache. `make signoff` has
-  not yet been run in one go from a clean checkout.
-- `runs/signoff.csv` holds the figures of the first whole sign-off run; the
-  record check passed against it in this pass, so it was not written again.
+- Hold at FF is +2.52 ps. Flat timing of a chip has read hold inside a
+  block 4 to 6 ps worse than the block alone on this kit, so the chip may
+  see a hold miss that the block does not. The ECO stage's hold margin
+  stays at 0, because the one routing ECO with delay cells (8 ps margin)
+  left 8 router shorts.
+- The drop analysis counts each macro at the kit's Liberty power with the
+  specification's 1.5 mW added (3.8 to 5.9 mW), which is pessimistic
+  against the specification's estimate of 1.5 mW.
 
 ## Use
 
