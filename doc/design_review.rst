@@ -7,8 +7,9 @@ and reported faults with a failing case. A second reading of the plan and
 the requirements added cases S1 to S6. The table keeps each case, its
 severity, the fix or the reason for none, and the bench run or flow run that
 covers it. Run names are the testbench's ``+test=`` names. The power grid
-was changed after the first full sign-off pass, and that change was reviewed
-in the same way (cases P1 to P3).
+was changed after the full sign-off pass. That change was reviewed by a
+reader who had no part in it, from the requirements, the plan, the grid and
+bump scripts and the kit's rules, with the same aim (cases P1 to P3).
 
 .. list-table::
    :header-rows: 1

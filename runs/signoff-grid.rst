@@ -165,6 +165,19 @@ bank 2 macro (``rd_data[47]``) to the engine's bound operand register
 (``operand_bound_high[21]``). The worst hold endpoint at FF is the engine's
 issue register behind the tree root (``issue_entry[62]``).
 
+From a clean checkout
+---------------------
+
+``make signoff`` was then run in one go in a fresh clone of commit c5de62e
+(flow inputs as in b33fac0) with an empty build folder, on 8 threads. It
+took 1 hour 42 minutes: about 60 minutes to GDS, 27 for the sign-off command
+and 16 for the own scripts. Synthesis and the routed database came out
+byte-identical to the staged build (``6_final.odb`` sha256 b4f03479), and
+the command read::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rseq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own scripts
 -----------
 
