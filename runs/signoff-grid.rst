@@ -170,8 +170,8 @@ From a clean checkout
 
 ``make signoff`` was then run in one go in a fresh clone of commit c5de62e
 (flow inputs as in b33fac0) with an empty build folder, on 8 threads. It
-took 1 hour 42 minutes: about 60 minutes to GDS, 27 for the sign-off command
-and 16 for the own scripts. Synthesis and the routed database came out
+took 1 hour 51 minutes: 68 minutes to GDS, 27 for the sign-off command
+and 17 for the own scripts. Synthesis and the routed database came out
 byte-identical to the staged build (``6_final.odb`` sha256 b4f03479), and
 the command read::
 

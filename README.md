@@ -23,7 +23,7 @@ crossings, clocks, electrical limits, static IR drop from the chip's bumps,
 and setup and hold in every mode and corner. The project's own scripts
 (four-state run, scan shift through all 40 chains, implementation targets)
 pass on the same block. `make signoff` was run in one go from a
-clean checkout with an empty build folder, 1 hour 42 minutes on 8 threads.
+clean checkout with an empty build folder, 1 hour 51 minutes on 8 threads.
 It rebuilt a byte-identical routed database, read SIGNOFF PASS with the
 record check against `runs/signoff.csv`, and passed the own scripts.
 
