@@ -168,8 +168,10 @@ issue register behind the tree root (``issue_entry[62]``).
 From a clean checkout
 ---------------------
 
-``make signoff`` was then run in one go in a fresh clone of commit c5de62e
-(flow inputs as in b33fac0) with an empty build folder, on 8 threads. It
+``make signoff`` was run in one go in a fresh clone of commit b33fac0 with
+an empty build folder, on 8 threads. While its flow ran, the clone was
+brought to commit c5de62e, which changes no flow input and adds the empty
+pending list and the recorded figures that its sign-off step read. It
 took 1 hour 51 minutes: 68 minutes to GDS, 27 for the sign-off command
 and 17 for the own scripts. Synthesis and the routed database came out
 byte-identical to the staged build (``6_final.odb`` sha256 b4f03479), and
