@@ -210,7 +210,12 @@ Not checked, and weak points
 - Hold at FF is +2.52 ps. Flat timing of a chip has read hold inside a block
   4 to 6 ps worse than the block alone on this kit, so the block may miss
   hold at the top. The flow's hold margin (15 ps) is taken back by
-  extraction, and the ECO stage's own margin stays at 0.
+  extraction, and the ECO stage's own margin stays at 0. A trial with a
+  flow hold margin of 22 ps put 7,815 hold buffers in after the tree (+9.9%
+  of area, against 3,066 and +5.8%), and setup after the tree fell from
+  +13.1 to +5.1 ps. It was stopped at global routing, because that price is
+  out of proportion to about 7 ps of hold. A margin only on the port paths,
+  which flat timing reads differently, was not tried.
 - Clock-pin slew rose from 44.4 to 55.1 ps at TT, against 60 ps, with the
   extra hold buffers. It was not traced further.
 - The drop rests on the kit's Liberty power of each macro with the

@@ -94,7 +94,9 @@ Open:
   block 4 to 6 ps worse than the block alone on this kit, so the chip may
   see a hold miss that the block does not. The ECO stage's hold margin
   stays at 0, because the one routing ECO with delay cells (8 ps margin)
-  left 8 router shorts.
+  left 8 router shorts, and a flow hold margin of 22 ps doubled the hold
+  buffers (7,815) and was stopped (run record "Sign-off with the new power
+  grid").
 - The drop analysis counts each macro at the kit's Liberty power with the
   specification's 1.5 mW added (3.8 to 5.9 mW), which is pessimistic
   against the specification's estimate of 1.5 mW.
