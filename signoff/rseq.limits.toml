@@ -79,3 +79,8 @@ max = 16
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 25000
+
+# outline from 52% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 24600
