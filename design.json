@@ -3,6 +3,7 @@
   "files": [
     "rtl/rseq_pkg.sv",
     "rtl/rseq.sv",
+    "rtl/rseq_admission.sv",
     "rtl/rseq_axi_slave.sv",
     "rtl/rseq_csr.sv",
     "rtl/rseq_ingress.sv",

@@ -198,29 +198,107 @@ port keep their arrival order, because their keys never fall.
 Admission
 ---------
 
-Each port accepts at most 31 descriptors per epoch, and every port together
-therefore at most 248, which leaves at least 8 engine slots in every epoch for
-table accesses and for recovery after egress backpressure. ``ing_ready[p]`` is
-low in a cycle when any of the following holds:
+Each port accepts at most 32 descriptors per epoch, so eight saturated ports
+fill all 256 engine slots of an epoch and the engine issues one decision in
+every cycle, epoch after epoch. The cap of an epoch drops to 31, or to 30,
+only when table accesses or a delayed decision stream need slots (see
+`Engine slots and the port cap`_ below). ``ing_ready[p]`` is low in a cycle
+when any of the following holds:
 
 - the core is in reset, or ``CTRL.ENABLE`` is 0, or a memory BIST run or the
   clear after it is in progress;
 - no ``time_base`` value has been loaded since the core reset ended (the first
   cycle after the reset);
-- port p has accepted 31 descriptors in the epoch of that cycle, or has
-  accepted 30 and was ready in the cycle before, whose acceptance is not yet
-  counted;
+- port p has accepted as many descriptors as the cap of the epoch of that
+  cycle, or one fewer and was ready in the cycle before, whose acceptance is
+  not yet counted;
 - the epoch of that cycle is n and entries of epoch n-2 or older are still
   in the lanes or the merge tree (at most two epochs are ever held there; once an
   entry has left the tree it carries the low 8 bits of its epoch number, so it
   cannot be mistaken for another epoch's).
 
-A lane never holds more than two epochs of 31 entries, so its ring of 64
-entries cannot fill. Ready rises at most 3 cycles after each of these
+At saturation the last entries of epoch n-2 are still in the tree when epoch
+n opens, so the last condition holds every port low for the first 3 to 6
+cycles of every epoch. Ready for the first cycles of an epoch is decided in
+the last 2 cycles of the epoch before, so no descriptor of epoch n is accepted
+in that time. The 32 descriptors of a port still fit easily in the rest of the
+epoch. A lane never holds more than two epochs of 32 entries, so its ring of
+64 entries cannot overflow. Ready rises at most 3 cycles after each of these
 conditions ends, and at the earliest 2 cycles after the first ``time_base``
-value following a core reset. In the last 2 cycles of an epoch, ready is
-decided for the epoch that opens next. A descriptor offered while ready is low
-waits, as valid/ready requires.
+value following a core reset. A descriptor offered while ready is low waits,
+as valid/ready requires.
+
+Engine slots and the port cap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine takes one order or one table access in each cycle. We count its
+slots at the engine's issue, which is 7 cycles ahead of ``egr_valid`` when the
+egress buffer is empty. The schedule of epoch n is its window: 256
+consecutive cycles from cycle 7 after its close (cycle 0 is the close, as
+below), with one slot for each order accepted in epoch n. The remaining
+256 minus N slots of the window, for N orders, are its free slots. A table
+access can take a free slot, and is then added to the schedule.
+
+The lag is the number of scheduled slots that have passed, less the orders
+and the scheduled table accesses that the engine has issued. It is 0 when
+the engine keeps to the schedule, below 0 while the engine runs ahead of it,
+which is normal at saturation (by about 3 slots), and above 0 when the stream
+is behind. Only egress backpressure puts the stream behind. The lag counts
+slots, not the decisions still due, because at saturation the last decisions
+of epoch n-1 are always still due about 12 cycles into epoch n+1.
+``ADMISSION.LAG`` shows the lag while it is above 0.
+
+The cap of epoch n+1 is fixed in cycle 250 of epoch n, from two figures:
+
+- the need, which is the lag when it is above 0, plus 1 if a table access is
+  waiting for a slot in that cycle;
+- the reserve, which is the free slots that the cap of epoch n has already
+  set aside, 8 for each step below 32 (0, 8 or 16). The window of epoch n
+  starts only after its close, so those slots are still to come. Older
+  windows have started, and their free slots already count in the lag.
+
+If the need is at most the reserve, the cap is 32. Otherwise it is 30 while
+the lag is above 0, and 31 when it is not. ``ADMISSION.CAP`` shows the cap of
+the open epoch.
+
+A table access is granted a slot when either of these holds:
+
+- the running window has a free slot left for it. While the lag is above 0,
+  table accesses take at most half of the window's free slots, rounded down,
+  so the rest serve the recovery;
+- the merge root issues no order in the slot's cycle, because it is empty or
+  egress backpressure holds it. Such a slot costs no order. A root that is
+  empty when the slot is granted can fill in the slot's cycle, and its first
+  order then waits one cycle.
+
+While ``CTRL.ENABLE`` is 0, an access takes the next cycle.
+
+Examples at saturation, with every port offering all the time:
+
+- With no table access and no backpressure, every cap is 32 and the egress
+  gives 1,000 decisions in every 1,000 cycles.
+- One table access arrives in epoch n after cycle 250. It is not counted for
+  the cap of epoch n+1, which stays 32, but makes the cap of epoch n+2 31. In
+  cycle 250 of epoch n+2 the access still waits, since the windows of epochs
+  n and n+1 are full, but the reserve of 8 covers it, so epoch n+3 is at 32
+  again. The access takes the first slot of the window of epoch n+2. It
+  costs 8 orders, one capped epoch, and has waited at most 2 x 256 + 12 =
+  524 cycles. This is the longest wait of a table access at saturation,
+  counted from its request reaching the engine to its slot, while the stream
+  is not behind.
+- With table accesses back to back, one always waits, and the caps go 31,
+  32, 31, 32. Every second window serves 8 accesses, 4 an epoch on average.
+- A 20-cycle egress stall leaves a lag of about 17 once the egress buffer
+  has filled. The next two epochs are capped at 30, and their windows each
+  give 16 slots to recovery, or 8 under continuous table traffic, so the lag
+  is gone within two epochs, or within three under table traffic, after
+  which the caps are 32 again.
+- During a long egress stall the tree fills and ready stays low. Table
+  accesses are granted at once, because the root issues no order, and each
+  is answered while the engine is otherwise idle.
+
+Decision word
+-------------
 
 Decision word
 -------------
@@ -408,14 +486,16 @@ Throughput and latency
 The engine issues one order a cycle, and a run of orders on one account takes
 one cycle an order like any other. While ``egr_ready`` is high, the decisions
 of an epoch leave as one burst of one decision a cycle, interrupted only by
-table accesses that take engine slots.
+table accesses that take engine slots, and at saturation the burst of epoch
+n+1 follows that of epoch n with no idle cycle.
 
-With ``egr_ready`` high and at most 8 table accesses in every epoch, the first
-decision of epoch n appears at ``egr_valid`` at most 16 cycles after the close
-of epoch n. Cycle 0 is the close, the first cycle in which ``time_base`` shows
-epoch n+1 at the pin. When ``egr_ready`` is low, decisions wait in the block
-and the following epochs are delayed. The 8 free slots of every epoch drain
-the delay at up to 8 cycles an epoch.
+With ``egr_ready`` high and every table access granted a free slot of a
+window, the first decision of epoch n appears at ``egr_valid`` at most 16
+cycles after the close of epoch n. Cycle 0 is the close, the first cycle in
+which ``time_base`` shows epoch n+1 at the pin. At saturation it appears 12
+cycles after the close. When ``egr_ready`` is low, decisions wait in the
+block and the following epochs are delayed, and the capped epochs drain the
+lag as described under `Engine slots and the port cap`_.
 
 Register map
 ------------
@@ -479,6 +559,11 @@ write whose ``WSTRB[0]`` is set, and ignores other writes.
      - ``EGRESS_STALLS``
      - RO
      - cycles with ``egr_valid`` high and ``egr_ready`` low
+   * - 0x038
+     - ``ADMISSION``
+     - RO
+     - bits 5:0 ``CAP``, the port cap of the open epoch (32, 31 or 30), bits
+       26:16 ``LAG``, the lag in slots while it is above 0, else 0
    * - 0x040
      - ``TBL_INDEX``
      - RW
@@ -544,9 +629,9 @@ reference price writes replace the whole word.
 The access takes one engine slot, inserted between two orders of the merged
 sequence. Orders decided before the slot see the old value, and orders decided
 after it see the new one, including an order on the same account right behind
-it. While ``CTRL.ENABLE`` is 1, at most 8 slots are granted in each epoch, and
-a further access waits, with its AXI response held, until the next epoch.
-While ``CTRL.ENABLE`` is 0 an access takes the next free slot.
+it. While ``CTRL.ENABLE`` is 1, an access is granted a slot as described under
+`Engine slots and the port cap`_, and waits with its AXI response held until
+then. While ``CTRL.ENABLE`` is 0 an access takes the next cycle.
 
 Where requests meet
 -------------------

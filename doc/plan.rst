@@ -126,9 +126,13 @@ block (``rst_n`` on every unit below is that registered copy).
    * - ``rseq_merge_node``
      - two-input merge with an output buffer of ``MERGE_DEPTH`` entries
      -
+   * - ``rseq_admission``
+     - orders per epoch, slot schedule and lag, free slots of the running
+       window, port cap of each epoch
+     -
    * - ``rseq_risk_engine``
-     - slot insertion, notional, bank reads, collar, check-and-update loop with
-       forwarding, write-back
+     - slot grant and insertion, notional, bank reads, collar,
+       check-and-update loop with forwarding, write-back
      - four ``rseq_sram_2p128x64``, four ``rseq_sram_1p128x64``, one
        ``rseq_sram_1p256x32``
    * - ``rseq_sequencer``
@@ -170,6 +174,14 @@ lanes, low while an epoch two before the open one is still in the block.
 The root gives the engine ``mrg_valid``, ``mrg_entry`` and ``mrg_epoch[7:0]``
 (the low bits of the entry's epoch number), only for entries of closed
 epochs, and takes ``mrg_ready`` from the engine, which is driven by a flop.
+
+The admission unit counts the orders that the lanes accept in each epoch and
+the orders and scheduled table slots that the engine issues, and gives the
+lanes ``port_cap[5:0]``, the cap of the open epoch, and the engine
+``room_free``, high while the running window has a free slot left for a table
+access. The engine returns ``order_taken``, ``room_grant`` (an access granted
+a free slot) and ``table_waiting``. The cap rule, the lag and the slot grant
+are specified in the interface specification.
 
 The engine takes table requests from the registers as a level ``tbl_req``
 with ``tbl_write``, ``tbl_table[1:0]``, ``tbl_index[8:0]``,

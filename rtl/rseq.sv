@@ -90,6 +90,7 @@ module rseq
   logic [7:0] order_accepted;
   logic [7:0] lane_idle;
   logic [7:0] lane_fail;
+  logic [5:0] port_cap;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_lane
     rseq_ingress #(
@@ -100,6 +101,7 @@ module rseq
       .clear(clear),
       .enable(enable),
       .admit(admit),
+      .port_cap(port_cap),
       .tb_epoch(tb_epoch),
       .tb_stamp(tb_stamp),
       .tb_valid(tb_valid),
@@ -149,6 +151,31 @@ module rseq
     .idle(tree_idle)
   );
 
+  // admission and slot schedule
+  logic order_taken;
+  logic room_grant;
+  logic room_free;
+  logic table_waiting;
+  logic [10:0] lag;
+
+  rseq_admission u_admission (
+    .clk(clk),
+    .rst_n(core_rst_n_q),
+    .clear(clear),
+    .enable(enable),
+    .tb_epoch(tb_epoch),
+    .tb_stamp(tb_stamp),
+    .tb_valid(tb_valid),
+    .epoch_close(epoch_close),
+    .order_accepted(order_accepted),
+    .order_taken(order_taken),
+    .room_grant(room_grant),
+    .table_waiting(table_waiting),
+    .port_cap(port_cap),
+    .room_free(room_free),
+    .lag(lag)
+  );
+
   // risk engine
   logic tbl_req;
   logic tbl_write;
@@ -172,11 +199,14 @@ module rseq
     .rst_n(core_rst_n_q),
     .clear(clear),
     .enable(enable),
-    .epoch_close(epoch_close),
     .mrg_valid(mrg_valid),
     .mrg_entry(mrg_entry),
     .mrg_epoch(mrg_epoch),
     .mrg_ready(mrg_ready),
+    .room_free(room_free),
+    .room_grant(room_grant),
+    .table_waiting(table_waiting),
+    .order_taken(order_taken),
     .tbl_req(tbl_req),
     .tbl_write(tbl_write),
     .tbl_table(tbl_table),
@@ -301,6 +331,8 @@ module rseq
     .reject(reject),
     .egress_stall(egress_stall),
     .seq_next(seq_next),
+    .port_cap(port_cap),
+    .lag(lag),
     .enable(enable),
     .tbl_req(tbl_req),
     .tbl_write(tbl_write),

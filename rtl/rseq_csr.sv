@@ -27,6 +27,8 @@ module rseq_csr
   input  logic reject,
   input  logic egress_stall,
   input  logic [31:0] seq_next,
+  input  logic [5:0] port_cap,
+  input  logic [10:0] lag,
   output logic enable,
   output logic tbl_req,
   output logic tbl_write,
@@ -58,6 +60,7 @@ module rseq_csr
   localparam logic [9:0] CLOSES = 10'h00B;
   localparam logic [9:0] TABLE_ACCESSES = 10'h00C;
   localparam logic [9:0] EGRESS_STALLS = 10'h00D;
+  localparam logic [9:0] ADMISSION = 10'h00E;
   localparam logic [9:0] TBL_INDEX = 10'h010;
   localparam logic [9:0] TBL_WDATA_LO = 10'h011;
   localparam logic [9:0] TBL_WDATA_HI = 10'h012;
@@ -234,6 +237,7 @@ module rseq_csr
       CLOSES: read_value = closes;
       TABLE_ACCESSES: read_value = table_accesses;
       EGRESS_STALLS: read_value = egress_stalls;
+      ADMISSION: read_value = {5'd0, lag, 10'd0, port_cap};
       TBL_INDEX: read_value = {14'd0, tbl_table, 7'd0, tbl_index};
       TBL_WDATA_LO: read_value = tbl_wdata[31:0];
       TBL_WDATA_HI: read_value = tbl_wdata[63:32];

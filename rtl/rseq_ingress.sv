@@ -15,6 +15,7 @@ module rseq_ingress
   input  logic clear,
   input  logic enable,
   input  logic admit,
+  input  logic [5:0] port_cap,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0] tb_epoch,
   input  logic [7:0] tb_stamp,
@@ -56,8 +57,8 @@ module rseq_ingress
   logic [1:0] status;
   ring_word_t word;
 
-  logic [4:0] epoch_count_q;
-  logic [4:0] epoch_count_next;
+  logic [5:0] epoch_count_q;
+  logic [5:0] epoch_count_next;
   logic [5:0] worst_count;
   logic cap_ok;
 
@@ -66,7 +67,7 @@ module rseq_ingress
   logic write_parity_q;
   logic [5:0] write_pointer_q;
 
-  logic [4:0] ring_count_q [2];
+  logic [5:0] ring_count_q [2];
   logic [1:0] ring_has;
   logic ring_filled;
   logic tail_parity_q;
@@ -156,14 +157,15 @@ module rseq_ingress
   // Ready for the next cycle
   // tb_stamp shows the pin of the previous cycle. At 254 and 255 the cycle that
   // ready covers is the first or second of a new epoch, so at most the current
-  // cycle's acceptance counts against the cap.
-  assign epoch_count_next = (turn ? 5'd0 : epoch_count_q) + {4'd0, take};
-  assign worst_count = {1'b0, epoch_count_next} + {5'd0, ready_q};
-  assign cap_ok = (tb_stamp >= 8'd254) || (worst_count <= 6'd30);
+  // cycle's acceptance counts against the cap. The cap of an epoch changes
+  // only in its first cycle, long before a count comes near it.
+  assign epoch_count_next = (turn ? 6'd0 : epoch_count_q) + {5'd0, take};
+  assign worst_count = epoch_count_next + {5'd0, ready_q};
+  assign cap_ok = (tb_stamp >= 8'd254) || (worst_count < port_cap);
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      epoch_count_q <= 5'd0;
+      epoch_count_q <= 6'd0;
       ready_q <= 1'b0;
       ready_last_q <= 1'b0;
     end else begin
@@ -174,10 +176,11 @@ module rseq_ingress
   end
 
   // Ring occupancy by parity
-  // The ring never fills. A lane holds at most two epochs of 31 entries each,
-  // which the cap and the tree's admission guarantee, so we keep no room check.
-  assign ring_has[0] = ring_count_q[0] != 5'd0;
-  assign ring_has[1] = ring_count_q[1] != 5'd0;
+  // The ring never overflows. A lane holds at most two epochs of 32 entries
+  // each, which the cap and the tree's admission guarantee, so we keep no room
+  // check. A full ring takes no write until the older epoch has left the tree.
+  assign ring_has[0] = ring_count_q[0] != 6'd0;
+  assign ring_has[1] = ring_count_q[1] != 6'd0;
   assign ring_filled = ring_has[0] || ring_has[1];
 
   always_comb begin
@@ -204,8 +207,8 @@ module rseq_ingress
     if (flush) begin
       write_pointer_q <= 6'd0;
       read_pointer_q <= 6'd0;
-      ring_count_q[0] <= 5'd0;
-      ring_count_q[1] <= 5'd0;
+      ring_count_q[0] <= 6'd0;
+      ring_count_q[1] <= 6'd0;
       claims_q <= 3'd0;
       read_q <= 1'b0;
       fetch_q <= 1'b0;
@@ -215,8 +218,8 @@ module rseq_ingress
       read_pointer_q <= read_pointer_q + {5'd0, advance};
       for (int p = 0; p < 2; p++) begin
         ring_count_q[p] <= ring_count_q[p]
-                           + {4'd0, write_valid_q && (write_parity_q == p[0])}
-                           - {4'd0, advance && (head_parity == p[0])};
+                           + {5'd0, write_valid_q && (write_parity_q == p[0])}
+                           - {5'd0, advance && (head_parity == p[0])};
       end
       claims_q <= claims_q - {2'd0, pop} + {2'd0, advance};
       read_q <= read_start;

@@ -11,11 +11,14 @@ module rseq_risk_engine
   input  logic rst_n,
   input  logic clear,
   input  logic enable,
-  input  logic epoch_close,
   input  logic mrg_valid,
   input  merge_entry_t mrg_entry,
   input  logic [7:0] mrg_epoch,
   output logic mrg_ready,
+  input  logic room_free,
+  output logic room_grant,
+  output logic table_waiting,
+  output logic order_taken,
   input  logic tbl_req,
   input  logic tbl_write,
   input  logic [1:0] tbl_table,
@@ -37,13 +40,11 @@ module rseq_risk_engine
   output logic [8:0] bist_fail
 );
 
-  localparam logic [3:0] SLOTS_PER_EPOCH = 4'd8;
-
   // table slot grant
   logic slot_grant;
   logic slot_go;
   logic slot_busy;
-  logic [3:0] slot_count;
+  logic root_idle;
   logic slot_write;
   logic [1:0] slot_table;
   logic [2:0] slot_fields;
@@ -51,7 +52,13 @@ module rseq_risk_engine
   logic [63:0] slot_wdata;
   account_state_t slot_state;
 
-  assign slot_grant = tbl_req && !slot_busy && (!enable || slot_count < SLOTS_PER_EPOCH);
+  // An access is granted in a free slot of the running window, or in a cycle
+  // in which the root issues no order. A root that is empty now can still
+  // fill in the slot's cycle, so such a grant can delay one order by a cycle.
+  assign root_idle = !issue_ok || !mrg_valid;
+  assign slot_grant = tbl_req && !slot_busy && (!enable || root_idle || room_free);
+  assign room_grant = slot_grant && enable && !root_idle;
+  assign table_waiting = tbl_req && !slot_busy && !slot_grant;
   assign slot_state = account_state_t'(slot_wdata);
 
   // A granted slot holds the issue for the next cycle, so the merge root sees
@@ -69,15 +76,6 @@ module rseq_risk_engine
       else if (tbl_ack)
         slot_busy <= 1'b0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear)
-      slot_count <= 4'd0;
-    else if (epoch_close)
-      slot_count <= {3'd0, slot_grant && enable};
-    else if (slot_grant && enable)
-      slot_count <= slot_count + 4'd1;
   end
 
   // A read selects no field, so the state passes through unchanged.
@@ -104,6 +102,7 @@ module rseq_risk_engine
   logic [25:0] product_high;
 
   assign take_order = mrg_valid && mrg_ready;
+  assign order_taken = take_order;
   assign take_any = take_order || slot_go;
   assign take_state = take_order || (slot_go && slot_table == TABLE_STATE);
   assign take_limits = take_order || (slot_go && slot_table == TABLE_LIMITS);
