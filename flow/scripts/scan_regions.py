@@ -12,34 +12,42 @@ its best prefix, as common implementations of such passes do):
   flop D pins and macro inputs that its combinational fan-out cone reaches.
   Cones that reach more than MAX_EDGE vertices (enables, resets, broadcast
   buses) are left out, as partitioners usually leave out very large nets.
-- Each region is first cut in two along the longer side of its flops'
-  bounding box, then improved by PROP passes: every vertex gets a move
-  probability from its gain, the gain of a vertex is the expected change of
-  the cut when it moves (a net leaves the cut only if all its other cells on
-  the same side move too), moves follow the highest probabilistic gain, and
-  each pass keeps the prefix of moves with the smallest real cut. The two
-  sides stay within 45-55% of the region's flops.
-- Bisection goes on while a region would take more than MAX_CHAINS_LEAF
-  chains. Chains are then allotted to the leaf regions by flop count
-  (largest remainder, never fewer than the length limit needs), and each
-  region is cut into equal chains along one nearest-neighbour path through
-  its flops, which starts from the northmost flop, since the scan pins are
-  on the north edge.
+- A region carries its own whole number of chains k. It is first cut along
+  the longer side of its flops' bounding box so that the low side holds
+  floor(k/2)/k of the flops, then improved by PROP passes: every vertex gets
+  a move probability from its gain, the gain of a vertex is the expected
+  change of the cut when it moves (a net leaves the cut only if all its other
+  cells on the same side move too), moves follow the highest probabilistic
+  gain, and each pass keeps the prefix of moves with the smallest real cut.
+  The low side may miss its target by SLACK of a mean chain for each of its
+  chains (one flop at least), so the flops per chain drift by about SLACK at
+  most at each level. Macros weigh nothing and move freely.
+- Bisection goes on while a region has more than MAX_CHAINS_LEAF chains.
+  Each leaf region is then cut into its k chains of equal length by the same
+  floor(k/2)/k split along the longer side, without moves, and each chain is
+  ordered along one nearest-neighbour path through its flops, which starts
+  from the northmost flop, since the scan pins are on the north edge. Slabs
+  give smaller chain boxes than pieces of one path through the whole leaf,
+  whose last piece collects the flops that the path skipped.
+
+The report ends with the locality of each domain's chains: the hyperedges
+that reach flops of more than one chain, the half-perimeters of the chains'
+bounding boxes and the length of the scan path.
 
 Usage: scan_regions.py DUMP CHAINS_OUT
 """
 
 import heapq
-import math
 import sys
 from collections import defaultdict
 
 MAX_EDGE = 24          # vertices in a hyperedge
 MAX_CONE = 96          # combinational cells followed in one cone
 MAX_CHAINS_LEAF = 3    # chains in a leaf region
-BALANCE = (0.45, 0.55)
+SLACK = 0.0025         # of a mean chain, per chain of the smaller side
 PASSES = 6
-STALL = 400           # moves past the best prefix before a pass ends
+STALL = 400            # moves past the best prefix before a pass ends
+BLOCKED = 1000         # moves refused for balance before a pass ends
 P_MIN, P_MAX = 0.4, 0.95
 G_MIN, G_MAX = -1.0, 1.0
 
@@ -54,6 +62,7 @@ def read_dump(path):
     nets = []
     chains = {}
     longest = None
+    units = None
     with open(path) as dump:
         for number, line in enumerate(dump, 1):
             fields = line.split()
@@ -82,11 +91,14 @@ def read_dump(path):
                 chains[fields[1]] = int(fields[2])
             elif tag == "L":
                 longest = int(fields[1])
+            elif tag == "U":
+                # U database units per micron
+                units = int(fields[1])
             else:
                 fail("%s:%d: unparsed line" % (path, number))
-    if longest is None or not chains:
-        fail("dump has no chain count or length limit")
-    return kinds, xs, ys, names, domains, nets, chains, longest
+    if longest is None or not chains or not units:
+        fail("dump has no chain count, length limit or database units")
+    return kinds, xs, ys, names, domains, nets, chains, longest, units
 
 
 def hyperedges(kinds, nets):
@@ -122,14 +134,13 @@ def hyperedges(kinds, nets):
 class Bisection:
     """One PROP bisection of a vertex set."""
 
-    def __init__(self, vertices, weight, edges_of, edges):
+    def __init__(self, vertices, weight, edges_of, edges, low, high):
         self.vertices = vertices
         self.weight = weight
         self.edges = edges
         self.edges_of = edges_of
-        total = sum(weight[v] for v in vertices)
-        self.low = BALANCE[0] * total
-        self.high = BALANCE[1] * total
+        self.low = low
+        self.high = high
 
     def cut(self, side):
         return sum(1 for e in self.local_edges if len({side[v] for v in e}) > 1)
@@ -203,7 +214,7 @@ class Bisection:
             new_a = weight_a - w if side[v] == 0 else weight_a + w
             if not (self.low <= new_a <= self.high):
                 skipped.append(v)
-                if len(skipped) > 64:
+                if len(skipped) > BLOCKED:
                     break
                 continue
             for u in skipped:
@@ -258,56 +269,51 @@ class Bisection:
         return gain
 
 
-def geometric_split(vertices, xs, ys, weight):
+def geometric_split(vertices, xs, ys, weight, target):
     flops = [v for v in vertices if weight[v]]
     wide = max(xs[v] for v in flops) - min(xs[v] for v in flops)
     tall = max(ys[v] for v in flops) - min(ys[v] for v in flops)
     key = xs if wide >= tall else ys
     ordered = sorted(vertices, key=lambda v: (key[v], v))
-    total = sum(weight[v] for v in vertices)
     side = {}
     running = 0
     for v in ordered:
-        side[v] = 0 if running < total / 2 else 1
+        side[v] = 0 if running < target else 1
         running += weight[v]
     return side
 
 
-def regions_of(vertices, xs, ys, weight, edges_of, edges, chains, report):
-    flops = sum(weight[v] for v in vertices)
+def regions_of(vertices, xs, ys, weight, edges_of, edges, chains, mean, report):
+    """Leaf regions with their chain counts."""
     if chains <= MAX_CHAINS_LEAF:
-        return [vertices]
-    side = geometric_split(vertices, xs, ys, weight)
-    first_cut = Bisection(vertices, weight, edges_of, edges)
-    side, cut = first_cut.run(side)
-    before = first_cut.cut(geometric_split(vertices, xs, ys, weight))
+        return [(vertices, chains)]
+    flops = sum(weight[v] for v in vertices)
+    low_chains = chains // 2
+    target = flops * low_chains / chains
+    slack = max(1.0, SLACK * mean * low_chains)
+    side = geometric_split(vertices, xs, ys, weight, target)
+    bisection = Bisection(vertices, weight, edges_of, edges, target - slack, target + slack)
+    side, cut = bisection.run(side)
+    before = bisection.cut(geometric_split(vertices, xs, ys, weight, target))
     parts = [[v for v in vertices if side[v] == s] for s in (0, 1)]
     share = [sum(weight[v] for v in part) for part in parts]
-    report.append("  bisection of %d flops: cut %d after %d geometric, sides %d and %d"
-                  % (flops, cut, before, share[0], share[1]))
-    result = []
-    for part, count in zip(parts, share):
-        result += regions_of(part, xs, ys, weight, edges_of, edges,
-                             chains * count / flops, report)
-    return result
+    report.append("  bisection of %d flops into %d and %d chains: cut %d after %d geometric, sides %d and %d"
+                  % (flops, low_chains, chains - low_chains, cut, before, share[0], share[1]))
+    return (regions_of(parts[0], xs, ys, weight, edges_of, edges, low_chains, mean, report)
+            + regions_of(parts[1], xs, ys, weight, edges_of, edges, chains - low_chains, mean, report))
 
 
-def allot(regions, weight, chains, longest):
-    counts = [sum(weight[v] for v in region) for region in regions]
-    total = sum(counts)
-    exact = [chains * c / total for c in counts]
-    share = [max(int(math.floor(e)), int(math.ceil(c / longest)), 1) for e, c in zip(exact, counts)]
-    while sum(share) < chains:
-        index = max(range(len(share)), key=lambda i: exact[i] - share[i])
-        share[index] += 1
-    while sum(share) > chains:
-        candidates = [i for i in range(len(share))
-                      if share[i] > 1 and math.ceil(counts[i] / (share[i] - 1)) <= longest]
-        if not candidates:
-            fail("no allotment of %d chains keeps every chain within %d flops" % (chains, longest))
-        index = min(candidates, key=lambda i: exact[i] - share[i])
-        share[index] -= 1
-    return share
+def equal_chains(flops, xs, ys, count):
+    if count == 1:
+        return [flops]
+    low_count = count // 2
+    wide = max(xs[v] for v in flops) - min(xs[v] for v in flops)
+    tall = max(ys[v] for v in flops) - min(ys[v] for v in flops)
+    key = xs if wide >= tall else ys
+    ordered = sorted(flops, key=lambda v: (key[v], v))
+    split = len(flops) * low_count // count
+    return (equal_chains(ordered[:split], xs, ys, low_count)
+            + equal_chains(ordered[split:], xs, ys, count - low_count))
 
 
 def path_order(flops, xs, ys):
@@ -323,41 +329,62 @@ def path_order(flops, xs, ys):
     return order
 
 
+def locality(domain_chains, edges, xs, ys, units):
+    chain_of = {}
+    for number, chain in enumerate(domain_chains):
+        for v in chain:
+            chain_of[v] = number
+    reached = [edge for edge in edges if sum(1 for v in edge if v in chain_of) > 1]
+    cut = sum(1 for edge in reached if len({chain_of[v] for v in edge if v in chain_of}) > 1)
+    boxes = [(max(xs[v] for v in chain) - min(xs[v] for v in chain)
+              + max(ys[v] for v in chain) - min(ys[v] for v in chain)) / units for chain in domain_chains]
+    path = sum(abs(xs[a] - xs[b]) + abs(ys[a] - ys[b])
+               for chain in domain_chains for a, b in zip(chain, chain[1:])) / units
+    boxes.sort()
+    return ("  locality: %d of %d hyperedges reach more than one chain, bounding box half-perimeter"
+            " mean %.1f um, median %.1f um and max %.1f um, scan path %.0f um"
+            % (cut, len(reached), sum(boxes) / len(boxes), boxes[len(boxes) // 2], boxes[-1], path))
+
+
 def main():
     if len(sys.argv) != 3:
         fail("usage: scan_regions.py DUMP CHAINS_OUT")
-    kinds, xs, ys, names, domains, nets, chains, longest = read_dump(sys.argv[1])
+    kinds, xs, ys, names, domains, nets, chains, longest, units = read_dump(sys.argv[1])
     edges = hyperedges(kinds, nets)
+    edges_of = defaultdict(list)
+    for index, edge in enumerate(edges):
+        for v in edge:
+            edges_of[v].append(index)
+    macros = [v for v, k in kinds.items() if k == "M"]
     report = ["%d hyperedges from flop and macro fan-out cones" % len(edges)]
     out = []
     for domain in sorted(chains):
         flops = [v for v, d in domains.items() if d == domain]
         if not flops:
             fail("domain %s has no flops" % domain)
+        mean = len(flops) / chains[domain]
+        if mean > longest:
+            fail("domain %s needs more than %d chains for %d flops" % (domain, chains[domain], len(flops)))
         members = set(flops)
-        macros = [v for v, k in kinds.items() if k == "M"]
         vertices = flops + macros
         weight = {v: 1 if v in members else 0 for v in vertices}
-        edges_of = defaultdict(list)
-        for index, edge in enumerate(edges):
-            for v in edge:
-                edges_of[v].append(index)
-        report.append("domain %s: %d flops, %d chains" % (domain, len(flops), chains[domain]))
-        regions = regions_of(vertices, xs, ys, weight, edges_of, edges, chains[domain], report)
-        regions = [[v for v in region if weight[v]] for region in regions]
-        regions = [region for region in regions if region]
-        share = allot(regions, weight, chains[domain], longest)
-        for region, count in zip(regions, share):
-            order = path_order(region, xs, ys)
-            size = len(order)
-            for piece in range(count):
-                chain = order[size * piece // count: size * (piece + 1) // count]
-                if len(chain) > longest:
-                    fail("chain of %d flops" % len(chain))
-                out.append((domain, chain))
-        report.append("  %d regions, chains of %d to %d flops"
-                      % (len(regions), min(len(c) for d, c in out if d == domain),
-                         max(len(c) for d, c in out if d == domain)))
+        report.append("domain %s: %d flops, %d chains, mean %.1f" % (domain, len(flops), chains[domain], mean))
+        regions = regions_of(vertices, xs, ys, weight, edges_of, edges, chains[domain], mean, report)
+
+        # Equal chains in each leaf
+        domain_chains = []
+        for region, count in regions:
+            for chain in equal_chains([v for v in region if weight[v]], xs, ys, count):
+                domain_chains.append(path_order(chain, xs, ys))
+        lengths = [len(chain) for chain in domain_chains]
+        if max(lengths) > longest or min(lengths) == 0:
+            fail("domain %s gives chains of %d to %d flops" % (domain, min(lengths), max(lengths)))
+        report.append("  %d regions, chains of %d to %d flops, %+.2f%% to %+.2f%% of the mean"
+                      % (len(regions), min(lengths), max(lengths),
+                         100 * (min(lengths) / mean - 1), 100 * (max(lengths) / mean - 1)))
+        report.append(locality(domain_chains, edges, xs, ys, units))
+        out += [(domain, chain) for chain in domain_chains]
+
     with open(sys.argv[2], "w") as chains_out:
         for domain, chain in out:
             chains_out.write("chain %s %s\n" % (domain, " ".join(names[v] for v in chain)))

@@ -58,14 +58,15 @@ while {$extra < 0} {
 }
 
 # Regions and order
-# scan_regions.py cuts each domain's flops into regions by min-cut bisection
-# of the flop and macro hypergraph, allots the chains to the regions by flop
-# count and cuts each region into equal chains along placement order. This
-# hook writes it the netlist and reads back the ordered chains.
+# scan_regions.py bisects each domain's flops by min-cut of the flop and macro
+# hypergraph, each side at the share of flops that its whole number of chains
+# needs, and cuts each leaf region into equal chains along placement order.
+# This hook writes it the netlist and reads back the ordered chains.
 set dump_path $::env(RESULTS_DIR)/scan_netlist.txt
 set chains_path $::env(RESULTS_DIR)/scan_regions.txt
 set dump [open $dump_path w]
 puts $dump "L $longest"
+puts $dump "U [$block getDbUnitsPerMicron]"
 dict for {port count} $share { puts $dump "D $port $count" }
 set flop_domain {}
 dict for {port flops} $domains {
