@@ -75,13 +75,18 @@ TARGETS_INPUTS = DESIGN=$(FLOW_FINAL) FLOORPLAN=$(FLOW_FLOORPLANNED) CONFIG=flow
 targets: flow-final
 	$(TARGETS_INPUTS) $(FLOW_MAKE) run RUN_SCRIPT=scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
 
-# The check must fail on the damaged copy of the routed block.
+# The check must fail on the damaged copy of the routed block, and each
+# damaged target must fail on its own line.
+TARGETS_DAMAGED = "pins egress" "SLVT cells" "clock tree" "chains stitched" "macro read paths" "chain clocks" "chain balance"
+
 targets-case: flow-final
 	@mkdir -p build/targets_case
-	$(TARGETS_INPUTS) DAMAGE=tests/cases/bad_targets.tcl $(FLOW_MAKE) run RUN_SCRIPT=scripts/check_targets.tcl \
-	  RUN_LOG_NAME_STEM=check_targets_case > build/targets_case/case.log 2>&1; \
+	$(TARGETS_INPUTS) DAMAGE=tests/cases/bad_targets.tcl DAMAGE_DIR=build/targets_case $(FLOW_MAKE) run \
+	  RUN_SCRIPT=scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets_case > build/targets_case/case.log 2>&1; \
 	  status=$$?; cat build/targets_case/case.log; test $$status -ne 0
-	grep -q "^FAIL" build/targets_case/case.log
+	for target in $(TARGETS_DAMAGED); do \
+	  grep -q "^FAIL $$target:" build/targets_case/case.log || { echo "no failure of $$target"; exit 1; }; \
+	done
 
 # Hand-off views of the routed block
 # Each timing view and each mode's constraints are written in a session of

@@ -274,6 +274,103 @@ if {$cells} {
   result 0 "SLVT cells" "no standard cells" "at most 35%"
 }
 
+# Macro read paths
+# Cells are told apart by their Liberty view. A flop is a cell with a clock
+# to output arc of a register, which leaves out latches and clock gates.
+set cell_kinds {}
+proc cell_kind {master} {
+  global cell_kinds
+  set name [$master getName]
+  if {![dict exists $cell_kinds $name]} {
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    set kind other
+    if {$cell eq ""} {
+      set kind "no Liberty view"
+    } elseif {[get_property $cell is_buffer]} {
+      set kind buffer
+    } elseif {[get_property $cell is_inverter]} {
+      set kind inverter
+    } else {
+      foreach arc_set [$cell timing_arc_sets] {
+        if {[$arc_set role] eq "Reg Clk to Q"} { set kind flop }
+      }
+    }
+    dict set cell_kinds $name $kind
+  }
+  return [dict get $cell_kinds $name]
+}
+
+proc read_path_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[cell_kind [$inst getMaster]] ni {buffer inverter}} {
+      lappend loads $iterm
+      continue
+    }
+    set output ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} { set output [$pin getNet] }
+    }
+    if {$output eq "" || $output eq "NULL"} {
+      lappend loads "[$inst getName] with no load"
+    } else {
+      lappend loads {*}[read_path_loads $output]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend loads "port [$bterm getName]" }
+  }
+  return $loads
+}
+
+# The kit's macros have no output but read data (rdata_out on the register
+# files, rd_out on the SRAMs), so every signal output of a macro is taken.
+set macro_count 0
+set buses {}
+set read_pins 0
+set offenders {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr macro_count
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    regsub {\[\d+\]$} [[$iterm getMTerm] getName] {} bus
+    dict set buses $bus 1
+    incr read_pins
+    set net [$iterm getNet]
+    set loads [expr {$net eq "NULL" ? {} : [read_path_loads $net]}]
+    set flops 0
+    set other ""
+    foreach load $loads {
+      if {![string match *dbITerm* $load]} {
+        set other $load
+        continue
+      }
+      set load_inst [$load getInst]
+      set load_pin [[$load getMTerm] getName]
+      set kind [cell_kind [$load_inst getMaster]]
+      if {$kind eq "flop" && $load_pin eq "D"} {
+        incr flops
+      } else {
+        set other "[$load_inst getName]/$load_pin of [[$load_inst getMaster] getName] ($kind)"
+      }
+    }
+    if {$other ne ""} {
+      lappend offenders "$pin reaches $other"
+    } elseif {$flops == 0} {
+      lappend offenders "$pin has no flop load"
+    } elseif {$flops > 1} {
+      lappend offenders "$pin reaches $flops flops"
+    }
+  }
+}
+result [expr {$macro_count == 17 && $read_pins && ![llength $offenders]}] "macro read paths" \
+  "$read_pins read-data pins ([join [dict keys $buses] {, }]) of $macro_count macros, [llength $offenders] failing[expr {[llength $offenders] ? ", first: [lindex $offenders 0]" : {}}]" \
+  "17 macros, each read-data pin through buffers and inverters to exactly one flop's D pin"
+
 # Functional constraints with the built tree
 set ::clock_tree_built 1
 if {[catch {read_sdc flow/constraints/func.sdc} message]} {
@@ -549,5 +646,72 @@ dict for {chain header} $headers {
 result [expr {[dict size $headers] && ![llength $differing]}] "chains stitched" \
   "[expr {[dict size $headers] - [llength $differing]}] of [dict size $headers] chains as listed[expr {[llength $differing] ? ", differing: [join [lrange $differing 0 4] {, }]" : {}}]" \
   "each chain from scan input to scan output in the file's order"
+
+# Chain clocks
+# A flop's clock is the one that the functional constraints bring to it, and
+# a header's clock is the one defined on its clock port. Flops are keyed by
+# their database names, which keep the escapes of the chain file.
+set port_clocks {}
+set flop_clocks {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  foreach source [get_property $clock sources] {
+    dict set port_clocks [get_full_name $source] $clock_name
+  }
+  foreach cell [all_registers -edge_triggered -clock $clock_name -cells] {
+    dict lappend flop_clocks [[sta::sta_to_db_inst $cell] getName] $clock_name
+  }
+}
+
+set chain_clocks {}
+set clock_chains {}
+set unclocked 0
+set mixed {}
+set misnamed {}
+dict for {chain members} $chains {
+  set clocks {}
+  foreach flop $members {
+    if {[dict exists $flop_clocks $flop]} {
+      lappend clocks {*}[dict get $flop_clocks $flop]
+    } else {
+      incr unclocked
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  set port [lindex [dict get $headers $chain] 0]
+  set header_clock [expr {[dict exists $port_clocks $port] ? [dict get $port_clocks $port] : "no clock"}]
+  if {[llength $clocks] > 1} {
+    lappend mixed $chain
+  } elseif {$clocks ne $header_clock} {
+    lappend misnamed $chain
+  }
+  dict set chain_clocks $chain $clocks
+  dict lappend clock_chains [expr {[llength $clocks] ? [join $clocks +] : "no clock"}] $chain
+}
+set tallies [lmap {clock numbers} $clock_chains { format "%d on %s" [llength $numbers] $clock }]
+set figure "[join $tallies {, }], $unclocked flops on no clock, [llength $mixed] chains mixing clocks, [llength $misnamed] against their header"
+if {[llength $mixed] || [llength $misnamed]} { append figure ", first: chain [lindex [concat $mixed $misnamed] 0]" }
+result [expr {[dict size $chains] && !$unclocked && ![llength $mixed] && ![llength $misnamed]}] "chain clocks" $figure \
+  "one clock a chain, the clock of its header's port"
+
+# Chain balance
+# A chain that mixes clocks counts here as a core_clk chain.
+set core_lengths {}
+dict for {chain clocks} $chain_clocks {
+  if {"core_clk" in $clocks} { lappend core_lengths [llength [dict get $chains $chain]] }
+}
+if {[llength $core_lengths]} {
+  set chain_mean [mean $core_lengths]
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+  set long_off [expr {100.0 * ($longest - $chain_mean) / $chain_mean}]
+  set short_off [expr {100.0 * ($shortest - $chain_mean) / $chain_mean}]
+  result [expr {max($long_off, -$short_off) <= 3.0}] "chain balance" \
+    [format "%d core_clk chains, mean %.1f flops, longest %d (%+.1f%%), shortest %d (%+.1f%%)" \
+      [llength $core_lengths] $chain_mean $longest $long_off $shortest $short_off] \
+    "every core_clk chain within 3% of their mean"
+} else {
+  result 0 "chain balance" "no chain on core_clk" "every core_clk chain within 3% of their mean"
+}
 
 finish

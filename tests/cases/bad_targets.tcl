@@ -40,3 +40,71 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# An AND gate with a tied input after one macro read-data pin
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro $inst
+    break
+  }
+}
+foreach read_pin [$macro getITerms] {
+  if {[$read_pin isOutputSignal]} break
+}
+set read_net [$read_pin getNet]
+set gated_net [odb::dbNet_create $block damage_read_gated]
+foreach load [$read_net getITerms] {
+  if {[$load isInputSignal]} {
+    $load disconnect
+    $load connect $gated_net
+  }
+}
+set tied_net [odb::dbNet_create $block damage_read_tied]
+set tie [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_L] damage_read_tie]
+[$tie findITerm H] connect $tied_net
+set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] damage_read_gate]
+[$gate findITerm A] connect $read_net
+[$gate findITerm B] connect $tied_net
+[$gate findITerm Y] connect $gated_net
+
+# A chain file with one chain a fifth short and one AXI flop on a core chain
+# Flops move between chains of the file only, and the headers follow, so the
+# file still lists every scan flop once.
+set file [open $::env(CHAINS)]
+set chain_headers {}
+set chain_flops {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^chain (\d+) } $line -> number]} {
+    dict set chain_headers $number $line
+    dict set chain_flops $number {}
+  } elseif {[string trim $line] ne ""} {
+    dict lappend chain_flops $number $line
+  }
+}
+close $file
+set core_chains {}
+set axi_chains {}
+dict for {number header} $chain_headers {
+  if {[string match "* clock clk *" $header]} { lappend core_chains $number }
+  if {[string match "* clock aclk *" $header]} { lappend axi_chains $number }
+}
+lassign $core_chains giver taker
+set flops [dict get $chain_flops $giver]
+set moved [expr {[llength $flops] / 5}]
+dict set chain_flops $giver [lrange $flops 0 end-$moved]
+dict set chain_flops $taker [concat [dict get $chain_flops $taker] [lrange $flops end-[expr {$moved - 1}] end]]
+
+set axi_chain [lindex $axi_chains 0]
+set flops [dict get $chain_flops $axi_chain]
+dict set chain_flops $axi_chain [lrange $flops 0 end-1]
+dict lappend chain_flops $taker [lindex $flops end]
+
+set damaged_chains [file join $::env(DAMAGE_DIR) scan_chains.txt]
+set file [open $damaged_chains w]
+dict for {number header} $chain_headers {
+  set flops [dict get $chain_flops $number]
+  puts $file [regsub {length \d+} $header "length [llength $flops]"]
+  foreach flop $flops { puts $file $flop }
+}
+close $file
+set ::env(CHAINS) $damaged_chains
