@@ -96,7 +96,7 @@ HANDOFF_DIR = $(abspath build/handoff)
 .PHONY: handoff
 handoff: flow-final scan-description
 	HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/handoff_view.tcl \
 	    RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
 	done

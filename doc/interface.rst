@@ -173,7 +173,7 @@ epoch n gets its key and its ingress status as follows.
      - as the rows below
      - malformed
    * - ``stamp_epoch`` differs from ``n[1:0]``, or ``stamp`` is above
-     ``time_base[7:0]`` at acceptance (held from an earlier epoch)
+       ``time_base[7:0]`` at acceptance (held from an earlier epoch)
      - the running key
      - in order
    * - otherwise, ``stamp`` at least the running key
@@ -594,22 +594,23 @@ write whose ``WSTRB[0]`` is set, and ignores other writes.
    * - 0x060
      - ``BIST_CTRL``
      - WO
-     - bit 0 ``START``
+     - bit 0 ``START``: 1 requests a memory BIST run
    * - 0x064
      - ``BIST_STATUS``
      - RO
      - bit 0 ``BUSY``, bit 1 ``DONE``, bit 2 ``PASS``, bit 3 ``REFUSED``
-       (the last start request was refused)
+       (the last start request was refused), all 0 after a core reset
    * - 0x068
      - ``BIST_FAIL``
      - RO
-     - one bit a macro: bits 7:0 the epoch buffers of ports 0 to 7, bits
-       11:8 account state banks 0 to 3, bits 15:12 limit banks 0 to 3, bit
-       16 the reference price memory
+     - bits 16:0, one bit a macro: bits 7:0 the epoch buffers of ports 0 to
+       7, bits 11:8 account state banks 0 to 3, bits 15:12 limit banks 0 to
+       3, bit 16 the reference price memory
    * - 0x06C
      - ``BIST_CYCLES``
      - RO
-     - cycles taken by the last run, from the accepted start to ``DONE``
+     - bits 13:0, cycles taken by the last run, from the accepted start to
+       ``DONE``
 
 Table access
 ------------
@@ -646,6 +647,10 @@ Where requests meet
      - each sees the state written by the one before it
    * - table access and order on one entry
      - ordered by the slot, as above
+   * - table access while every port is saturated
+     - granted in the first free slot of the next capped window, at most 524
+       cycles after it reaches the engine, and the cap drops to 31 for one
+       epoch (see `Engine slots and the port cap`_)
    * - an AXI read and an AXI write offered together
      - the slave serves one access at a time; the read goes first
    * - a write to ``CTRL`` and an order arriving in the same cycle
@@ -656,7 +661,7 @@ Where requests meet
      - refused: ``BIST_STATUS.REFUSED`` is set, an AXI start answers
        SLVERR, and nothing else changes
    * - a write of 1 to ``CTRL.ENABLE`` or to ``TBL_CMD`` during a BIST run or
-     its clear
+       its clear
      - answered SLVERR with no effect; other register accesses work
    * - ``bist_start`` and an AXI start together
      - one run starts
@@ -667,18 +672,317 @@ Where requests meet
 Memory BIST
 -----------
 
-A start is accepted only while ``CTRL.ENABLE`` is 0, no order is inside the
-block, no table access is waiting and no run is in progress. From an accepted
-start, ``ing_ready`` is low, ``ENABLE`` reads 0 and cannot be set, and table
-accesses are refused. The controller switches the inputs of all 17 macros to
-itself and runs March C- at once on every macro, with four data backgrounds
-(all zeros, 0x5555..., 0x3333..., 0x0F0F...), and then a write-mask test on the
-twelve register files. Each macro's read data is compared at its first flop,
-and any mismatch sets that macro's bit in ``BIST_FAIL``. A run takes at most
-12,000 cycles. Then the controller clears the ring pointers, the merge tree
-and the engine pipeline, sets ``DONE`` and ``PASS`` and the two pins, and
-releases the macros. The run destroys the table and ring contents, so
-software rewrites the tables before it sets ``ENABLE`` again.
+The BIST controller tests all 17 macros at once. Each macro's wrapper holds
+a BIST input mux, and while a run is in progress the controller drives every
+macro through it. A run is started from the ``bist_start`` pin or from
+``BIST_CTRL``, and its result is read from ``BIST_STATUS``, ``BIST_FAIL`` and
+``BIST_CYCLES`` or seen on the ``bist_done`` and ``bist_pass`` pins.
+
+A start is accepted only when all of the following hold:
+
+- ``CTRL.ENABLE`` is 0 and has been 0 for at least 3 cycles, because an order
+  can still be accepted in the 2 cycles after it falls;
+- no order is inside the block (``STATUS.IDLE`` is 1);
+- no table access is in progress and no write to ``CTRL`` or ``TBL_CMD`` is
+  being acted on in the same cycle;
+- no run is in progress.
+
+The pin start is a rise of ``bist_start``. The block samples the pin on
+``clk`` and acts on a rise one cycle after it first samples it high, and it
+ignores the pin while ``test_mode`` is 1. The AXI start is a write of 1 to
+``BIST_CTRL.START`` with ``WSTRB[0]`` set. Its response is OKAY when the start
+is accepted and SLVERR when it is refused.
+
+Run
+~~~
+
+From the accepted start, ``ing_ready`` is low, ``ENABLE`` reads 0 and cannot
+be set, and table accesses are refused. The controller switches the inputs of
+all 17 macros to itself and waits 3 cycles for the muxes to settle. It then
+issues one operation a cycle to every macro at once. Each of the four data
+backgrounds (all zeros, 0x5555..., 0x3333..., 0x0F0F...) gets March C-: a
+write of the background, then read and inverted write going up the
+addresses, read and restoring write going up, the same two pairs going down,
+and a final read. Addresses run from 0 to 255, and a macro takes only the
+addresses below its own depth. After the four backgrounds, a write-mask test
+runs on the twelve register files over addresses 0 to 127. It writes zeros,
+then ones into the even bits alone, then zeros and ones into the odd bits
+alone, and reads the word after each change.
+
+Each read is compared at the wrapper's read-data first flop two cycles after
+the read, and any mismatch sets that macro's fail bit until the end of the
+run. Four cycles after the last read, the controller takes the fail bits,
+releases the macros and clears the ring pointers, the merge tree and the
+engine pipeline for one cycle. In the next cycle ``BUSY`` falls and ``DONE``,
+``PASS`` and the two pins are set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - phase
+     - cycles
+   * - mux settling
+     - 3
+   * - March C-, 4 backgrounds of 10 operations on 256 addresses
+     - 10,240
+   * - write-mask test, 7 operations on 128 addresses
+     - 896
+   * - compare of the last reads
+     - 4
+   * - result and clear
+     - 1
+   * - full run, as ``BIST_CYCLES`` reads it
+     - 11,144
+
+The price memory, with 256 words, sets the length of the March sweeps. At
+the pins, a block that samples the outputs on ``clk`` sees ``bist_done`` high
+11,146 edges after the edge at which the block first samples ``bist_start``
+high: one edge to act on the rise, the 11,144 cycles of the run and one edge
+to sample the output. The testbench run ``mbist`` measures this figure.
+
+The run destroys the ring and table contents, so software rewrites the
+tables before it sets ``ENABLE`` again. A failing run has the same length
+as a passing one.
+
+BIST registers
+~~~~~~~~~~~~~~
+
+Every BIST register is cleared by a core reset and left alone by an AXI
+reset. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 11 8 7 50
+
+   * - register
+     - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - ``BIST_CTRL`` (0x060)
+     - 0
+     - ``START``
+     - WO
+     - 0
+     - 1 with ``WSTRB[0]`` set requests a run. A write of 0 has no effect.
+       Reads return 0.
+   * - ``BIST_STATUS`` (0x064)
+     - 0
+     - ``BUSY``
+     - RO
+     - 0
+     - 1 from the accepted start until ``DONE`` is set, the same as
+       ``STATUS.BIST_BUSY``
+   * -
+     - 1
+     - ``DONE``
+     - RO
+     - 0
+     - 1 from the end of a run until the next accepted start, as the pin
+       ``bist_done``
+   * -
+     - 2
+     - ``PASS``
+     - RO
+     - 0
+     - 1 with ``DONE`` when no fail bit is set, as the pin ``bist_pass``
+   * -
+     - 3
+     - ``REFUSED``
+     - RO
+     - 0
+     - 1 when the last start request, from the pin or over AXI, was refused,
+       and 0 when it was accepted
+   * - ``BIST_FAIL`` (0x068)
+     - 16:0
+     - ``FAIL``
+     - RO
+     - 0
+     - one bit a macro, as in the table below. Cleared at an accepted start,
+       so it reads 0 during a run, and loaded at the end of the run.
+   * - ``BIST_CYCLES`` (0x06C)
+     - 13:0
+     - ``CYCLES``
+     - RO
+     - 0
+     - cycles from the accepted start to ``DONE``, 11,144 for a full run.
+       Cleared at an accepted start, and it counts up during a run.
+
+Macros and their fail bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit p of ``BIST_FAIL`` stands for one macro, named below by its wrapper
+instance in the netlist (the macro itself is ``u_macro`` inside it). The
+floorplan script places every macro by these names, so the places hold for
+every run of the flow. The eight epoch buffers are placed in R0 in two
+columns in the west third, even lanes with their west side 8.64 um from the
+core's west edge and odd lanes 25.65 um from it. Each is centred on its
+lane's eighth of the core height, counted from the south, and kept at least
+one row (2.16 um) inside the core. The engine's account state and limit banks
+stand in two columns on either side of a 19.44 um channel at the core's
+vertical centre line, MY to the west and R0 to the east. In each column, the
+two state banks sit next to the core's horizontal centre line, one above and
+one below it, and each limit bank sits beyond its state bank with at least
+2.16 um between them. The price memory is placed in R0, 10.8 um east of the
+east state banks and centred on the core's horizontal centre line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 20 38
+
+   * - bit
+     - wrapper instance
+     - macro
+     - place
+   * - 0
+     - ``g_lane[0].u_ingress.u_ring``
+     - ``fakeregfile_64x64``
+     - west column, eighth 0 (southmost)
+   * - 1
+     - ``g_lane[1].u_ingress.u_ring``
+     - ``fakeregfile_64x64``
+     - second column, eighth 1
+   * - 2
+     - ``g_lane[2].u_ingress.u_ring``
+     - ``fakeregfile_64x64``
+     - west column, eighth 2
+   * - 3
+     - ``g_lane[3].u_ingress.u_ring``
+     - ``fakeregfile_64x64``
+     - second column, eighth 3
+   * - 4
+     - ``g_lane[4].u_ingress.u_ring``
+     - ``fakeregfile_64x64``
+     - west column, eighth 4
+   * - 5
+     - ``g_lane[5].u_ingress.u_ring``
+     - ``fakeregfile_64x64``
+     - second column, eighth 5
+   * - 6
+     - ``g_lane[6].u_ingress.u_ring``
+     - ``fakeregfile_64x64``
+     - west column, eighth 6
+   * - 7
+     - ``g_lane[7].u_ingress.u_ring``
+     - ``fakeregfile_64x64``
+     - second column, eighth 7 (northmost)
+   * - 8
+     - ``u_engine.g_bank[0].u_state``
+     - ``fakeregfile_128x64``
+     - west bank column, above the centre line
+   * - 9
+     - ``u_engine.g_bank[1].u_state``
+     - ``fakeregfile_128x64``
+     - west bank column, below the centre line
+   * - 10
+     - ``u_engine.g_bank[2].u_state``
+     - ``fakeregfile_128x64``
+     - east bank column, above the centre line
+   * - 11
+     - ``u_engine.g_bank[3].u_state``
+     - ``fakeregfile_128x64``
+     - east bank column, below the centre line
+   * - 12
+     - ``u_engine.g_bank[0].u_limits``
+     - ``fakeram7_128x64``
+     - west bank column, north of state bank 0
+   * - 13
+     - ``u_engine.g_bank[1].u_limits``
+     - ``fakeram7_128x64``
+     - west bank column, south of state bank 1
+   * - 14
+     - ``u_engine.g_bank[2].u_limits``
+     - ``fakeram7_128x64``
+     - east bank column, north of state bank 2
+   * - 15
+     - ``u_engine.g_bank[3].u_limits``
+     - ``fakeram7_128x64``
+     - east bank column, south of state bank 3
+   * - 16
+     - ``u_engine.u_price``
+     - ``fakeram7_256x32``
+     - east of the east state banks, on the centre line
+
+Account state bank b and limit bank b hold the accounts whose
+``account[1:0]`` is b. The write-mask test covers bits 0 to 11, because the
+single-port macros have no write mask.
+
+Starts that meet other activity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start under traffic is refused as listed under `Where requests meet`_.
+The other cases are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - a start within 3 cycles after ``ENABLE`` falls
+     - refused, as a start under traffic
+   * - a start during a run, from the pin or over AXI
+     - refused: ``REFUSED`` is set and an AXI start answers SLVERR. The run
+       goes on unchanged and ends with ``REFUSED`` still 1.
+   * - a refused start after a finished run
+     - ``DONE``, ``PASS``, ``BIST_FAIL``, ``BIST_CYCLES`` and the pins keep
+       the result of that run
+   * - ``bist_start`` and an AXI start acted on in the same cycle
+     - one run starts, and the AXI start answers OKAY
+   * - descriptors offered during a run or its clear
+     - not accepted, because ``ing_ready`` stays low
+   * - a core reset during a run
+     - the run stops and the macros go back to the functional paths.
+       ``BIST_STATUS``, ``BIST_FAIL``, ``BIST_CYCLES`` and both pins read 0.
+       Ring and table contents are undefined.
+   * - a rise of ``bist_start`` sampled while ``rst_n`` is sampled low
+     - lost. The pin must fall and rise again after the reset.
+   * - a start right after a core reset
+     - accepted, because the block is then disabled and empty
+   * - an AXI reset during a run
+     - no effect on the run or on the BIST registers
+   * - a rise of ``bist_start`` while ``test_mode`` is 1
+     - ignored, and the tables keep their contents
+   * - an AXI start while ``test_mode`` is 1
+     - not blocked, but the macros are neither read nor written in test mode,
+       so the run reports failures. Software must not start one.
+
+The testbench run ``mbist`` covers the refusals under traffic (over AXI
+and from the pin, with ``ENABLE`` set and with orders inside), a passing run
+from the pin with descriptors offered against it, the refused ``CTRL`` and
+``TBL_CMD`` writes during it, traffic on rewritten tables afterwards, a
+refused start after a finished run, the pin and AXI starts together with a
+further start during the run, a core reset during a run, and the pin in test
+mode. The run ``mbist_faults`` holds one bit of each macro stuck in turn,
+four macros a run, and checks that ``BIST_FAIL`` shows exactly those macros,
+that ``PASS`` and ``bist_pass`` are low, and that a clean run afterwards reads
+0.
+
+Example
+~~~~~~~
+
+Software stops the traffic and tests the memories:
+
+1. Write 0 to ``CTRL``, then read ``STATUS`` until ``IDLE`` (bit 2) is 1.
+2. Write 1 to ``BIST_CTRL``. An OKAY response means the run has started, and
+   ``BIST_STATUS`` reads 0x1. SLVERR means the start was refused,
+   ``BIST_STATUS.REFUSED`` reads 1, and software waits for ``IDLE`` again.
+3. Read ``BIST_STATUS`` until ``DONE`` is 1, which takes about 14 us at
+   800 MHz. It then reads 0x6 after a pass and 0x2 after a failure.
+4. Read ``BIST_CYCLES``, which gives 11,144 (0x2B88), and ``BIST_FAIL``. A
+   value of 0x00000108, for example, reports the epoch buffer of port 3 (bit
+   3) and account state bank 0 (bit 8), which holds the accounts whose
+   ``account[1:0]`` is 0.
+5. Rewrite every table entry in use and write 1 to ``CTRL``.
+
+The same run from the chip's test controller: with ``ENABLE`` at 0 and the
+block empty, it drives ``bist_start`` from 0 to 1 and holds it. The block
+first samples it high at some edge, and ``bist_done`` is seen high 11,146
+edges later, with ``bist_pass`` high after a pass. Both pins stay high until
+the next accepted start or a core reset, and ``bist_start`` may return to 0 at
+any time, since only a rise starts a run.
 
 Resets
 ------
