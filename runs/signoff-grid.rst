@@ -73,7 +73,7 @@ Flow
    * - clock tree
      - +13.1
      - +11.1
-     - 3,066 hold buffers, against 946 without the setup margin
+     - 7,014 hold buffers (the log's counter reads 3,066, see below)
    * - global route
      - +11.0
      -
@@ -93,8 +93,8 @@ Flow
 
 A run of the same flow without the two margins (only the grid changed) was
 started beside it. Up to global routing it gave the figures of the full
-sign-off pass (946 hold buffers after the tree, 266 and +1.5 ps at global
-route), as expected from a grid change above the routing layers,
+sign-off pass (6,884 or more hold buffers after the tree, reported as 946,
+266 and +1.5 ps at global route), as expected from a grid change above the routing layers,
 and it was stopped in detailed routing once the run with the margins had
 passed global routing at +11 ps.
 
@@ -204,18 +204,86 @@ Own scripts
      - written, 40 chains
      -
 
+Hold buffers
+------------
+
+The log of the repair after the tree reports 3,066 hold buffers with the
+setup margin and 946 without it, which looked like a tripling. It is not.
+The repair's counter is reset to zero each time a buffer that broke the setup
+margin is backed out (``RepairHold`` in OpenROAD's resizer sets
+``inserted_buffer_count_`` to 0 there), and the printed figure counts only
+the buffers after the last reset. In the log with the margin the count falls
+from 3,943 to 5 between iterations 3350 and 3360 and ends at 3,066, and
+without the margin it falls twice (5,525 to 3, 413 to 5) and ends at 946.
+The database after the tree holds 7,014 hold cells (HB4xp67), which is
+3,948 + 3,066. Without the margin there were at least 6,884, so the margin
+cost about 130 cells (2%), not a factor of three. Global routing added 311
+more (BUFx2, named ``hold*``). That run's database was not opened again.
+
+We counted the 7,325 hold cells of the routed block by the endpoint with the
+worst hold slack at FF that each feeds, in one session per corner with the
+routed SPEF and the ``func`` constraints. Scan hops into SI pins take more
+than half, because a QN-to-SI hop has no logic and the flow times it with
+``scan_en`` free. The macro inputs and the ingress port paths follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint unit
+     - hold cells
+   * - ``g_lane[*].u_ingress``
+     - 3,297
+   * - ``u_tree``
+     - 1,435
+   * - ``u_engine``
+     - 1,078
+   * - ``u_sequencer``
+     - 944
+   * - ``u_csr``
+     - 379
+   * - ``u_axi``
+     - 130
+   * - ``u_timebase``, ``u_mbist``, top-level flops
+     - 62
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - hold cells
+   * - scan hop into an SI pin
+     - 4,097
+   * - input port to register (``ing_data`` 948)
+     - 1,091
+   * - register to macro input (``wdata_in`` 814)
+     - 1,088
+   * - register to register in ``core_clk``
+     - 943
+   * - AXI to core and core to AXI
+     - 105
+   * - register to register in ``axi_clk``
+     - 1
+
+None of these cells sits on a setup-critical path. The least setup slack at
+SS through any of them is 29 ps, and only 6 of the 7,325 have less than
+100 ps. Only 6 of their worst FF hold paths hold an SLVT cell, and the setup
+repair after the tree resized one instance and removed one buffer. That the
+installed binary has the same counter code as the source read is inferred
+from the log figures, which match it exactly.
+
 Not checked, and weak points
 ----------------------------
 
-- Hold at FF is +2.52 ps. Flat timing of a chip has read hold inside a block
-  4 to 6 ps worse than the block alone on this kit, so the block may miss
-  hold at the top. The flow's hold margin (15 ps) is taken back by
-  extraction, and the ECO stage's own margin stays at 0. A trial with a
-  flow hold margin of 22 ps put 7,815 hold buffers in after the tree (+9.9%
-  of area, against 3,066 and +5.8%), and setup after the tree fell from
+- Hold at FF is +2.52 ps. No flat timing of a chip with this block has been
+  run, so how much of that slack a chip-level analysis keeps is not known.
+  The flow's hold margin (15 ps) is taken back by extraction, and the ECO
+  stage's own margin stays at 0. A trial with a
+  flow hold margin of 22 ps put 12,046 hold buffers in after the tree (+9.9%
+  of area, against 7,014 and +5.8%; the log's counter read 7,815 and 3,066),
+  and setup after the tree fell from
   +13.1 to +5.1 ps. It was stopped at global routing, because that price is
-  out of proportion to about 7 ps of hold. A margin only on the port paths,
-  which flat timing reads differently, was not tried.
+  out of proportion to about 7 ps of hold. A margin only on the port paths
+  was not tried.
 - Clock-pin slew rose from 44.4 to 55.1 ps at TT, against 60 ps, with the
   extra hold buffers. It was not traced further.
 - The drop rests on the kit's Liberty power of each macro with the
