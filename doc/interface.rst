@@ -218,11 +218,11 @@ when any of the following holds:
   cannot be mistaken for another epoch's).
 
 At saturation the last entries of epoch n-2 are still in the tree when epoch
-n opens, so the last condition holds every port low for the first 3 to 6
-cycles of every epoch. Ready for the first cycles of an epoch is decided in
-the last 2 cycles of the epoch before, so no descriptor of epoch n is accepted
-in that time. The 32 descriptors of a port still fit easily in the rest of the
-epoch. A lane never holds more than two epochs of 32 entries, so its ring of
+n opens, so the last condition holds every port low for the first 8 cycles
+of every epoch. Ready for the first cycles of an epoch is decided in the last
+2 cycles of the epoch before, so no descriptor of epoch n is accepted in that
+time. The 32 descriptors of a port still fit easily in the rest of the epoch.
+A lane never holds more than two epochs of 32 entries, so its ring of
 64 entries cannot overflow. Ready rises at most 3 cycles after each of these
 conditions ends, and at the earliest 2 cycles after the first ``time_base``
 value following a core reset. A descriptor offered while ready is low waits,
@@ -231,31 +231,34 @@ as valid/ready requires.
 Engine slots and the port cap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine takes one order or one table access in each cycle. We count its
-slots at the engine's issue, which is 7 cycles ahead of ``egr_valid`` when the
-egress buffer is empty. The schedule of epoch n is its window: 256
-consecutive cycles from cycle 7 after its close (cycle 0 is the close, as
-below), with one slot for each order accepted in epoch n. The remaining
-256 minus N slots of the window, for N orders, are its free slots. A table
-access can take a free slot, and is then added to the schedule.
+The engine takes one order or one table access in each cycle, and each order
+gives one decision at the egress. The schedule of epoch n is its window: 256
+consecutive cycles at the egress from cycle 15 after its close (cycle 0 is
+the close, as below), with one slot for each order accepted in epoch n and
+then one for each table access that takes a free slot of the window. The
+rest of the 256 cycles are the window's free slots. A window starts in
+cycle 15 because the first decision of an undisturbed epoch comes 12 to 14
+cycles after its close.
 
-The lag is the number of scheduled slots that have passed, less the orders
-and the scheduled table accesses that the engine has issued. It is 0 when
-the engine keeps to the schedule, below 0 while the engine runs ahead of it,
-which is normal at saturation (by about 3 slots), and above 0 when the stream
-is behind. Only egress backpressure puts the stream behind. The lag counts
+The lag is the number of scheduled slots that have passed, less the
+decisions taken at the egress (``egr_valid`` and ``egr_ready`` high) and the
+table accesses that took free slots. It is 0 when the egress keeps to the
+schedule and below 0 while it runs ahead, which is normal (by 3 slots at
+saturation). It goes above 0 only through egress backpressure, and a
+decision that waits in the egress buffer counts as late. The lag counts
 slots, not the decisions still due, because at saturation the last decisions
 of epoch n-1 are always still due about 12 cycles into epoch n+1.
 ``ADMISSION.LAG`` shows the lag while it is above 0.
 
-The cap of epoch n+1 is fixed in cycle 250 of epoch n, from two figures:
+The cap of epoch n+1 is fixed in cycle 251 of epoch n (``time_base[7:0]``
+at 251), from two figures:
 
 - the need, which is the lag when it is above 0, plus 1 if a table access is
   waiting for a slot in that cycle;
-- the reserve, which is the free slots that the cap of epoch n has already
-  set aside, 8 for each step below 32 (0, 8 or 16). The window of epoch n
-  starts only after its close, so those slots are still to come. Older
-  windows have started, and their free slots already count in the lag.
+- the reserve, which is the free slots still to come: 8 for each step of the
+  cap of epoch n below 32 (its window has not started yet), and the free
+  slots of the running window that lie ahead of its remaining scheduled
+  slots.
 
 If the need is at most the reserve, the cap is 32. Otherwise it is 30 while
 the lag is above 0, and 31 when it is not. ``ADMISSION.CAP`` shows the cap of
@@ -265,40 +268,40 @@ A table access is granted a slot when either of these holds:
 
 - the running window has a free slot left for it. While the lag is above 0,
   table accesses take at most half of the window's free slots, rounded down,
-  so the rest serve the recovery;
+  so the rest serve the recovery. No access is granted this way in the first
+  cycle of a window, and slots of the window before that are still due when
+  a window starts come off its free slots;
 - the merge root issues no order in the slot's cycle, because it is empty or
   egress backpressure holds it. Such a slot costs no order. A root that is
   empty when the slot is granted can fill in the slot's cycle, and its first
   order then waits one cycle.
 
-While ``CTRL.ENABLE`` is 0, an access takes the next cycle.
+While ``CTRL.ENABLE`` is 0, an access takes the next cycle. A table access
+that reaches the engine while every port is saturated and the lag is not
+above 0 waits at most 2 x 256 + 20 = 532 cycles for its slot. The worst case
+is an access that arrives just after the cap decision in cycle 251 of epoch
+n: the cap of epoch n+1 stays 32, the cap of epoch n+2 drops to 31, and the
+access takes the first free slot of that epoch's window, in cycle 15 after
+its close. The access costs 8 orders, one capped epoch, and in cycle 251 of
+epoch n+2 the reserve of 8 already covers it, so epoch n+3 is at 32 again.
 
 Examples at saturation, with every port offering all the time:
 
 - With no table access and no backpressure, every cap is 32 and the egress
-  gives 1,000 decisions in every 1,000 cycles.
-- One table access arrives in epoch n after cycle 250. It is not counted for
-  the cap of epoch n+1, which stays 32, but makes the cap of epoch n+2 31. In
-  cycle 250 of epoch n+2 the access still waits, since the windows of epochs
-  n and n+1 are full, but the reserve of 8 covers it, so epoch n+3 is at 32
-  again. The access takes the first slot of the window of epoch n+2. It
-  costs 8 orders, one capped epoch, and has waited at most 2 x 256 + 12 =
-  524 cycles. This is the longest wait of a table access at saturation,
-  counted from its request reaching the engine to its slot, while the stream
-  is not behind.
+  gives 1,000 decisions in every 1,000 cycles, 12 cycles after each close.
 - With table accesses back to back, one always waits, and the caps go 31,
-  32, 31, 32. Every second window serves 8 accesses, 4 an epoch on average.
-- A 20-cycle egress stall leaves a lag of about 17 once the egress buffer
-  has filled. The next two epochs are capped at 30, and their windows each
-  give 16 slots to recovery, or 8 under continuous table traffic, so the lag
-  is gone within two epochs, or within three under table traffic, after
-  which the caps are 32 again.
+  32, 31, 32. Every capped window serves 8 accesses, 4 an epoch on average.
+- An egress stall of L cycles leaves a lag of L - 3. Up to 3 cycles it only
+  moves the first decisions later, to at most cycle 15. A 20-cycle stall
+  leaves a lag of 17, so the next two epochs are capped at 30. The first
+  decisions of the epochs after the stall come 32, 32, 16 and then 12 cycles
+  after their closes. Every window of an epoch at 30 gives 16 slots to the
+  recovery, or 8 under continuous table traffic, so a lag of L - 3 is gone
+  after (L - 3) / 16 capped epochs, rounded up, or (L - 3) / 8 under table
+  traffic, after which the caps are 32 again.
 - During a long egress stall the tree fills and ready stays low. Table
   accesses are granted at once, because the root issues no order, and each
   is answered while the engine is otherwise idle.
-
-Decision word
--------------
 
 Decision word
 -------------
@@ -648,7 +651,7 @@ Where requests meet
    * - table access and order on one entry
      - ordered by the slot, as above
    * - table access while every port is saturated
-     - granted in the first free slot of the next capped window, at most 524
+     - granted in the first free slot of the next capped window, at most 532
        cycles after it reaches the engine, and the cap drops to 31 for one
        epoch (see `Engine slots and the port cap`_)
    * - an AXI read and an AXI write offered together

@@ -175,13 +175,14 @@ The root gives the engine ``mrg_valid``, ``mrg_entry`` and ``mrg_epoch[7:0]``
 (the low bits of the entry's epoch number), only for entries of closed
 epochs, and takes ``mrg_ready`` from the engine, which is driven by a flop.
 
-The admission unit counts the orders that the lanes accept in each epoch and
-the orders and scheduled table slots that the engine issues, and gives the
+The admission unit counts the orders that the lanes accept in each epoch,
+the decisions that the sequencer hands to the egress (its registered
+``decision`` pulse) and the table accesses granted free slots. It gives the
 lanes ``port_cap[5:0]``, the cap of the open epoch, and the engine
 ``room_free``, high while the running window has a free slot left for a table
-access. The engine returns ``order_taken``, ``room_grant`` (an access granted
-a free slot) and ``table_waiting``. The cap rule, the lag and the slot grant
-are specified in the interface specification.
+access. The engine returns ``room_grant`` (an access granted a free slot) and
+``table_waiting``. The cap rule, the lag and the slot grant are specified in
+the interface specification.
 
 The engine takes table requests from the registers as a level ``tbl_req``
 with ``tbl_write``, ``tbl_table[1:0]``, ``tbl_index[8:0]``,

@@ -152,7 +152,7 @@ module rseq
   );
 
   // admission and slot schedule
-  logic order_taken;
+  logic decision;
   logic room_grant;
   logic room_free;
   logic table_waiting;
@@ -163,12 +163,12 @@ module rseq
     .rst_n(core_rst_n_q),
     .clear(clear),
     .enable(enable),
-    .tb_epoch(tb_epoch),
+    .tb_parity(tb_epoch[0]),
     .tb_stamp(tb_stamp),
     .tb_valid(tb_valid),
     .epoch_close(epoch_close),
     .order_accepted(order_accepted),
-    .order_taken(order_taken),
+    .decision_taken(decision),
     .room_grant(room_grant),
     .table_waiting(table_waiting),
     .port_cap(port_cap),
@@ -206,7 +206,6 @@ module rseq
     .room_free(room_free),
     .room_grant(room_grant),
     .table_waiting(table_waiting),
-    .order_taken(order_taken),
     .tbl_req(tbl_req),
     .tbl_write(tbl_write),
     .tbl_table(tbl_table),
@@ -230,7 +229,6 @@ module rseq
 
   // sequencer
   logic [31:0] seq_next;
-  logic decision;
   logic reject;
   logic egress_stall;
   logic sequencer_idle;

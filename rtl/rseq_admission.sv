@@ -1,6 +1,6 @@
-// We schedule every closed epoch as one engine slot per accepted order, in
+// We schedule every closed epoch as one egress slot per accepted order, in
 // consecutive cycles from a fixed cycle after its close, and count the lag of
-// the issue stream against that schedule. Each port may take 32 orders an
+// the decisions taken at the egress against that schedule. Each port may take 32 orders an
 // epoch. A new epoch is capped at 31 or, while the stream is behind, at 30,
 // when the lag and a waiting table access need more slots than the epoch
 // before it has already left free. Table accesses take the free slots of the
@@ -12,12 +12,12 @@ module rseq_admission
   input  logic rst_n,
   input  logic clear,
   input  logic enable,
-  input  logic [23:0] tb_epoch,
+  input  logic tb_parity,
   input  logic [7:0] tb_stamp,
   input  logic tb_valid,
   input  logic epoch_close,
   input  logic [7:0] order_accepted,
-  input  logic order_taken,
+  input  logic decision_taken,
   input  logic room_grant,
   input  logic table_waiting,
   output logic [5:0] port_cap,
@@ -25,10 +25,12 @@ module rseq_admission
   output logic [10:0] lag
 );
 
-  // Window start, counted from the close register (cycle 2 at the pin).
-  // Cycle 7 is the issue of the first order in the worst case of the
-  // latency budget, so an undisturbed stream never runs behind.
-  localparam int WINDOW_DELAY = 5;
+  // The close register is high in cycle 2 after the close at the pin, and the
+  // window starts in cycle 15. The first slot is counted in cycle 16, where
+  // decision_taken shows the egress handshake of cycle 15. Cycle 15 lies
+  // beyond the latency of every undisturbed epoch (12 to 14 cycles), so such
+  // a stream never reads as behind.
+  localparam logic [3:0] WINDOW_DELAY = 4'd13;
 
   // The cap of the next epoch is decided at this stamp, so it is fixed
   // before the lanes decide ready for the first cycle of that epoch.
@@ -45,7 +47,7 @@ module rseq_admission
   logic [8:0] open_orders_q;
   logic [8:0] closed_orders_q;
 
-  assign turn = tb_epoch[0] != parity_q;
+  assign turn = tb_parity != parity_q;
 
   always_comb begin
     accepted_count = 4'd0;
@@ -55,7 +57,7 @@ module rseq_admission
   end
 
   always_ff @(posedge clk) begin
-    parity_q <= tb_epoch[0];
+    parity_q <= tb_parity;
   end
 
   always_ff @(posedge clk) begin
@@ -71,35 +73,41 @@ module rseq_admission
   end
 
   // window start
-  logic [WINDOW_DELAY-1:0] close_delay_q;
+  logic [3:0] window_timer_q;
   logic window_start;
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      close_delay_q <= '0;
-    end else begin
-      close_delay_q <= {close_delay_q[WINDOW_DELAY-2:0], epoch_close};
+      window_timer_q <= 4'd0;
+    end else if (epoch_close) begin
+      window_timer_q <= WINDOW_DELAY;
+    end else if (window_timer_q != 4'd0) begin
+      window_timer_q <= window_timer_q - 4'd1;
     end
   end
 
-  assign window_start = close_delay_q[WINDOW_DELAY-1];
+  assign window_start = window_timer_q == 4'd1;
 
   // Schedule and lag
   // due_q counts the slots of the running window still to come: one for each
   // order of its epoch and one for each table access granted in its free
-  // slots. The lag is the number of scheduled slots passed less the orders
-  // and those accesses issued. It goes negative while the stream runs ahead.
+  // slots. The lag is the number of scheduled slots passed less the decisions
+  // taken at the egress and those accesses. It goes negative while the stream
+  // runs ahead. A decision held in the egress buffer counts as late, so a
+  // short egress stall that never stops the engine still shows.
   logic [9:0] due_q;
   logic signed [11:0] lag_q;
   logic due_slot;
   logic [9:0] due_added;
+  logic [9:0] due_carried;
   logic signed [11:0] lag_step;
   logic signed [11:0] lag_next;
   logic behind;
 
   assign due_slot = due_q != 10'd0;
   assign due_added = window_start ? {1'b0, closed_orders_q} : 10'd0;
-  assign lag_step = 12'(signed'({1'b0, due_slot})) - 12'(signed'({1'b0, order_taken})) - 12'(signed'({1'b0, room_grant}));
+  assign due_carried = due_q - {9'd0, due_slot};
+  assign lag_step = 12'(signed'({1'b0, due_slot})) - 12'(signed'({1'b0, decision_taken})) - 12'(signed'({1'b0, room_grant}));
   assign lag_next = lag_q + lag_step;
   assign behind = lag_q > 12'sd0;
 
@@ -121,30 +129,56 @@ module rseq_admission
 
   assign lag = behind ? lag_q[10:0] : 11'd0;
 
-  // free slots of the running window
+  // Free slots of the running window
+  // Slots still due from the window before, such as a table access granted in
+  // its last cycles, come off the new window's free slots. No access is
+  // granted in the cycle in which a window starts, because it would be judged
+  // against one window and counted in the next.
   logic [8:0] free_q;
   logic [8:0] room_used_q;
   logic [8:0] room_limit;
+  logic [10:0] window_load;
+
+  assign window_load = {2'd0, closed_orders_q} + {1'b0, due_carried};
 
   always_ff @(posedge clk) begin
     if (flush) begin
       free_q <= 9'd256;
       room_used_q <= 9'd0;
     end else if (window_start) begin
-      free_q <= 9'd256 - closed_orders_q;
-      room_used_q <= {8'd0, room_grant};
+      free_q <= window_load >= 11'd256 ? 9'd0 : 9'(11'd256 - window_load);
+      room_used_q <= 9'd0;
     end else begin
       room_used_q <= room_used_q + {8'd0, room_grant};
     end
   end
 
   assign room_limit = behind ? {1'b0, free_q[8:1]} : free_q;
-  assign room_free = enable && (room_used_q < room_limit);
+  assign room_free = enable && !window_start && (room_used_q < room_limit);
+
+  // Cycles of the running window
+  logic [8:0] window_cycle_q;
+  logic [8:0] window_left;
+  logic [9:0] free_ahead;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      window_cycle_q <= 9'd256;
+    end else if (window_start) begin
+      window_cycle_q <= 9'd0;
+    end else if (window_cycle_q != 9'd256) begin
+      window_cycle_q <= window_cycle_q + 9'd1;
+    end
+  end
+
+  assign window_left = 9'd256 - window_cycle_q;
+  assign free_ahead = {1'b0, window_left} > due_q ? {1'b0, window_left} - due_q : 10'd0;
 
   // Cap of the next epoch
-  // The open epoch's window has not run yet, so the slots that its cap left
-  // free are already reserved. Older windows have started and count in the
-  // lag instead.
+  // The reserve is the free slots still to come: those that the open epoch's
+  // cap sets aside, whose window has not started, and those of the running
+  // window that lie ahead of its remaining slots. Slots of older windows have
+  // passed and count in the lag.
   logic [5:0] cap_q;
   logic [5:0] next_cap_q;
   logic [11:0] need;
@@ -152,7 +186,7 @@ module rseq_admission
   logic decide;
 
   assign need = (behind ? 12'(lag_q) : 12'd0) + {11'd0, table_waiting};
-  assign reserved = {3'd0, 6'd32 - cap_q, 3'd0};
+  assign reserved = {3'd0, 6'd32 - cap_q, 3'd0} + {2'd0, free_ahead};
   assign decide = tb_valid && tb_stamp == DECIDE_STAMP;
 
   always_ff @(posedge clk) begin

@@ -18,7 +18,6 @@ module rseq_risk_engine
   input  logic room_free,
   output logic room_grant,
   output logic table_waiting,
-  output logic order_taken,
   input  logic tbl_req,
   input  logic tbl_write,
   input  logic [1:0] tbl_table,
@@ -102,7 +101,6 @@ module rseq_risk_engine
   logic [25:0] product_high;
 
   assign take_order = mrg_valid && mrg_ready;
-  assign order_taken = take_order;
   assign take_any = take_order || slot_go;
   assign take_state = take_order || (slot_go && slot_table == TABLE_STATE);
   assign take_limits = take_order || (slot_go && slot_table == TABLE_LIMITS);
