@@ -268,13 +268,15 @@ A table access is granted a slot when either of these holds:
 
 - the running window has a free slot left for it. While the lag is above 0,
   table accesses take at most half of the window's free slots, rounded down,
-  so the rest serve the recovery. No access is granted this way in the first
-  cycle of a window, and slots of the window before that are still due when
-  a window starts come off its free slots;
+  so the rest serve the recovery. A slot reaches the egress 8 cycles after
+  its grant, so no access is granted this way in the first cycle or the last
+  8 cycles of a window, and slots of the window before that are still due
+  when a window starts come off its free slots;
 - the merge root issues no order in the slot's cycle, because it is empty or
   egress backpressure holds it. Such a slot costs no order. A root that is
-  empty when the slot is granted can fill in the slot's cycle, and its first
-  order then waits one cycle.
+  empty when the slot is granted can fill in the slot's cycle. Its first
+  order then waits one cycle, and the slot is added to the schedule like one
+  granted from the free slots.
 
 While ``CTRL.ENABLE`` is 0, an access takes the next cycle. A table access
 that reaches the engine while every port is saturated and the lag is not

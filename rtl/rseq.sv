@@ -154,6 +154,7 @@ module rseq
   // admission and slot schedule
   logic decision;
   logic room_grant;
+  logic slot_displaced;
   logic room_free;
   logic table_waiting;
   logic [10:0] lag;
@@ -170,6 +171,7 @@ module rseq
     .order_accepted(order_accepted),
     .decision_taken(decision),
     .room_grant(room_grant),
+    .slot_displaced(slot_displaced),
     .table_waiting(table_waiting),
     .port_cap(port_cap),
     .room_free(room_free),
@@ -205,6 +207,7 @@ module rseq
     .mrg_ready(mrg_ready),
     .room_free(room_free),
     .room_grant(room_grant),
+    .slot_displaced(slot_displaced),
     .table_waiting(table_waiting),
     .tbl_req(tbl_req),
     .tbl_write(tbl_write),

@@ -19,6 +19,7 @@ module rseq_admission
   input  logic [7:0] order_accepted,
   input  logic decision_taken,
   input  logic room_grant,
+  input  logic slot_displaced,
   input  logic table_waiting,
   output logic [5:0] port_cap,
   output logic room_free,
@@ -91,7 +92,7 @@ module rseq_admission
   // Schedule and lag
   // due_q counts the slots of the running window still to come: one for each
   // order of its epoch and one for each table access granted in its free
-  // slots. The lag is the number of scheduled slots passed less the decisions
+  // slots or granted on an empty root that then displaced an order. The lag is the number of scheduled slots passed less the decisions
   // taken at the egress and those accesses. It goes negative while the stream
   // runs ahead. A decision held in the egress buffer counts as late, so a
   // short egress stall that never stops the engine still shows.
@@ -100,14 +101,16 @@ module rseq_admission
   logic due_slot;
   logic [9:0] due_added;
   logic [9:0] due_carried;
+  logic slot_booked;
   logic signed [11:0] lag_step;
   logic signed [11:0] lag_next;
   logic behind;
 
   assign due_slot = due_q != 10'd0;
   assign due_added = window_start ? {1'b0, closed_orders_q} : 10'd0;
+  assign slot_booked = room_grant || slot_displaced;
   assign due_carried = due_q - {9'd0, due_slot};
-  assign lag_step = 12'(signed'({1'b0, due_slot})) - 12'(signed'({1'b0, decision_taken})) - 12'(signed'({1'b0, room_grant}));
+  assign lag_step = 12'(signed'({1'b0, due_slot})) - 12'(signed'({1'b0, decision_taken})) - 12'(signed'({1'b0, slot_booked}));
   assign lag_next = lag_q + lag_step;
   assign behind = lag_q > 12'sd0;
 
@@ -116,7 +119,7 @@ module rseq_admission
       due_q <= 10'd0;
       lag_q <= 12'sd0;
     end else begin
-      due_q <= due_q - {9'd0, due_slot} + due_added + {9'd0, room_grant};
+      due_q <= due_q - {9'd0, due_slot} + due_added + {9'd0, slot_booked};
       if (lag_next > 12'sd2047) begin
         lag_q <= 12'sd2047;
       end else if (lag_next < -12'sd256) begin
@@ -129,11 +132,30 @@ module rseq_admission
 
   assign lag = behind ? lag_q[10:0] : 11'd0;
 
+  // Cycles of the running window
+  logic [8:0] window_cycle_q;
+  logic [8:0] window_left;
+  logic [9:0] free_ahead;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      window_cycle_q <= 9'd256;
+    end else if (window_start) begin
+      window_cycle_q <= 9'd0;
+    end else if (window_cycle_q != 9'd256) begin
+      window_cycle_q <= window_cycle_q + 9'd1;
+    end
+  end
+
+  assign window_left = 9'd256 - window_cycle_q;
+  assign free_ahead = {1'b0, window_left} > due_q ? {1'b0, window_left} - due_q : 10'd0;
+
   // Free slots of the running window
-  // Slots still due from the window before, such as a table access granted in
-  // its last cycles, come off the new window's free slots. No access is
-  // granted in the cycle in which a window starts, because it would be judged
-  // against one window and counted in the next.
+  // Slots still due from the window before come off the new window's free
+  // slots. No access takes a free slot in the cycle in which a window starts,
+  // or in its last 8 cycles, because the slot reaches the egress 8 cycles
+  // after the grant and would be judged against one window and pass in the
+  // next.
   logic [8:0] free_q;
   logic [8:0] room_used_q;
   logic [8:0] room_limit;
@@ -154,25 +176,7 @@ module rseq_admission
   end
 
   assign room_limit = behind ? {1'b0, free_q[8:1]} : free_q;
-  assign room_free = enable && !window_start && (room_used_q < room_limit);
-
-  // Cycles of the running window
-  logic [8:0] window_cycle_q;
-  logic [8:0] window_left;
-  logic [9:0] free_ahead;
-
-  always_ff @(posedge clk) begin
-    if (flush) begin
-      window_cycle_q <= 9'd256;
-    end else if (window_start) begin
-      window_cycle_q <= 9'd0;
-    end else if (window_cycle_q != 9'd256) begin
-      window_cycle_q <= window_cycle_q + 9'd1;
-    end
-  end
-
-  assign window_left = 9'd256 - window_cycle_q;
-  assign free_ahead = {1'b0, window_left} > due_q ? {1'b0, window_left} - due_q : 10'd0;
+  assign room_free = enable && !window_start && (window_cycle_q < 9'd248) && (room_used_q < room_limit);
 
   // Cap of the next epoch
   // The reserve is the free slots still to come: those that the open epoch's

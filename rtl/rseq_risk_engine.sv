@@ -17,6 +17,7 @@ module rseq_risk_engine
   output logic mrg_ready,
   input  logic room_free,
   output logic room_grant,
+  output logic slot_displaced,
   output logic table_waiting,
   input  logic tbl_req,
   input  logic tbl_write,
@@ -44,6 +45,7 @@ module rseq_risk_engine
   logic slot_go;
   logic slot_busy;
   logic root_idle;
+  logic slot_early_q;
   logic slot_write;
   logic [1:0] slot_table;
   logic [2:0] slot_fields;
@@ -53,22 +55,26 @@ module rseq_risk_engine
 
   // An access is granted in a free slot of the running window, or in a cycle
   // in which the root issues no order. A root that is empty now can still
-  // fill in the slot's cycle, so such a grant can delay one order by a cycle.
+  // fill in the slot's cycle, and the order that then waits a cycle is
+  // reported, so that the slot is scheduled like a free-slot grant.
   assign root_idle = !issue_ok || !mrg_valid;
   assign slot_grant = tbl_req && !slot_busy && (!enable || root_idle || room_free);
   assign room_grant = slot_grant && enable && !root_idle;
   assign table_waiting = tbl_req && !slot_busy && !slot_grant;
   assign slot_state = account_state_t'(slot_wdata);
+  assign slot_displaced = slot_go && slot_early_q && mrg_valid;
 
   // A granted slot holds the issue for the next cycle, so the merge root sees
   // ready low in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       slot_go <= 1'b0;
+      slot_early_q <= 1'b0;
       slot_busy <= 1'b0;
       mrg_ready <= 1'b0;
     end else begin
       slot_go <= slot_grant;
+      slot_early_q <= slot_grant && enable && issue_ok && !mrg_valid;
       mrg_ready <= issue_ok && !slot_grant;
       if (slot_grant)
         slot_busy <= 1'b1;
