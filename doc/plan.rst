@@ -372,20 +372,64 @@ of 256 words bounds the run at 2,560 cycles a background.
 Protocol models
 ---------------
 
-Two Murphi models, checked by rumur under ``make model`` (outside CI),
-came before the front end and the engine were final.
+Three Murphi models are checked by rumur under ``make model`` (outside CI).
+Each check must finish within five minutes on 4 threads. The epoch model's
+drain check, a liveness property, takes most of its run, so ``make model``
+cuts the model in two: the safety checks at full size without it, and the
+drain check with an engine of one entry. The figures below are from one
+``make model`` run beside the main flow, in which every model passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - time
+   * - ``epoch_merge``, safety checks
+     - 2 ports, keys 0 and 1, cap 2, ring 4, one merge node of 2, engine of 2
+     - 6,903,564
+     - 83 s
+   * - ``epoch_merge``, drain check
+     - the same with an engine of 1
+     - 4,750,552
+     - 176 s
+   * - ``engine_pipeline``
+     - 2 accounts, every edge of the pipeline table
+     - 6,378,702
+     - 222 s
+   * - ``slot_schedule``
+     - 2 ports, cap 3, epoch of 6 cycles, egress buffer of 4
+     - 232,679
+     - 3 s
+
+Epoch and merge
+~~~~~~~~~~~~~~~
 
 ``model/epoch_merge.m`` covers the epoch and merge protocol at the smallest
-size at which requests collide: 2 ports, keys 0 and 1, a cap of 2 per port and
-epoch and a ring of 4, so that a ring holds two full epochs, as 31 and 64 do.
-Time advances with closes, descriptors are held across closes, and every
-entry carries one parity bit. It checks order (epoch, key, port, arrival), that
-no entry is lost, doubled or given another epoch, that no parity aliases, and
-that the block can always drain. It leaves out the inner tree levels (one node
-only), cycle timing and the latency budget, the registered ring read, the
-ingress status bits, the alias of ``stamp_epoch`` after four closes, table
-slots, resets and BIST, and it stops time while an entry is three closes old.
-It explores 6.9 million states in about two minutes.
+size at which requests collide. A ring of 4 holds two full epochs of 2, as
+64 holds two of 32. Time advances with closes, descriptors are held across
+closes, and every entry carries one parity bit. It checks order (epoch, key,
+port, arrival), that no entry is lost, doubled or given another epoch, that
+no parity aliases, and that the block can always drain.
+
+The cap is fixed at its full value. A lower cap adds nothing to safety,
+because a port may always offer fewer orders than its cap, so the model
+already covers it. The start-of-epoch hold in the model also waits for the
+engine, is decided at the close, and ready keeps a ring-full term. The
+hardware holds only the lanes and the tree, decides the hold ahead of the
+close and has no ring-full term. A model with the hardware's hold did not
+finish within the time-out, even with time stopped while the engine holds an
+entry two closes old or one epoch older than the tree, so the hardware's
+hold is covered by the bench assertion at every opening and not by the
+model. The drain check is made only with an engine of one entry. The model also leaves out
+the inner tree levels, cycle timing and the latency budget, the registered
+ring read, the ingress status bits, the alias of ``stamp_epoch`` after four
+closes, table slots, resets and BIST, and it stops time while an entry is
+three closes old.
+
+Engine pipeline
+~~~~~~~~~~~~~~~
 
 ``model/engine_pipeline.m`` follows the pipeline table edge by edge with 2
 accounts, forwarding at distances 1 to 4, account-state slots with field
@@ -394,30 +438,105 @@ word written at the same edge returns undefined data, and using it is an
 error. Each slot checks at the loop that it sees exactly the state and limits
 that the sequence gives. Refill, notional, the collar, reject codes, banks,
 the egress credit and resets are left out, and the account state is a small
-counter with a version bit. It explores 6.4 million states in about 80
-seconds. Removing any one bypass, merging the field mask before the loop or
-moving the limit write to write-back each fails it.
+counter with a version bit. Removing any one bypass, merging the field mask
+before the loop or moving the limit write to write-back each fails it.
 
-The epoch model found three faults of a first reading of the plan, and the
-design was built to avoid each:
+Slots, lag and cap
+~~~~~~~~~~~~~~~~~~
 
-- A lane's done bit for a parity falls at the close that opens epoch n, while
-  epoch n-2 of that parity is still draining, and the tree deadlocks. The
-  tree therefore judges a parity closed from its own epoch tracking (the
-  oldest epoch inside, ``drain``, against the open one), never from the close
-  pulse alone.
-- Ready for the first cycles of an epoch was computed for the old epoch, so an
-  order of epoch n could enter while n-2 was inside. Ready and admission are
-  therefore decided for the epoch of the cycle in which they apply, predicted
-  from ``time_base``.
-- Epoch tracking in a few bits aliases after a long stall. The tree tracks the
-  oldest epoch with the full 24-bit epoch number.
+``model/slot_schedule.m`` runs the admission rule cycle by cycle. The closed
+epoch reaches the root in cycle 1 or 2, an issued order can leave the egress
+in the next cycle, and a slot granted in cycle t reaches the egress in cycle
+t + 2, so the window starts in cycle 4 and the grant blackout covers the
+window's first cycle and its last 2. The credit lets the engine issue only
+while the egress register and buffer (4 places) have room for every order in
+flight, with the registered ``issue_ok`` and ``mrg_ready`` of the hardware.
+The egress stall and the arrival of table accesses, one at a time, are free
+choices in every cycle. The lag is counted at the egress, the reserve adds the
+free slots of the running window still ahead, slots still due at a window's
+start come off its free slots, and an access granted on an empty root that
+then displaces an order is booked as a scheduled slot.
 
-What the models made us decide is stated in the interface specification
-(admission, epoch labels, the field mask acting in the loop) and here: a
-limit or price write happens at the slot's read edge without a read, and a
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bound
+   * - egress buffer never overflows
+     - 4 decisions
+   * - wait of an access that arrives while the lag is not above 0 and sees no stall
+     - 17 cycles (2 epochs and 5 cycles)
+   * - lag
+     - at most 16 slots (2 epochs and the buffer)
+   * - lead of the stream over its schedule
+     - at most 3 slots
+   * - lag after the last stall
+     - gone within 5 closes
+   * - capped epochs with no access and no stall
+     - none
+   * - capped epochs for one access
+     - one
+
+Every bound fails when it is lowered by one, and the credit overflows the
+buffer when it allows one more order in flight. The wait bound does not
+apply under a stall,
+where the root is idle and an access is granted at once, or while the
+stream is behind, where accesses get only half of the free slots. The model
+leaves out the merge tree (an epoch's orders reach the root together), the
+lanes' hold (an epoch takes orders only when the one two before has left the
+root) and the orders' contents.
+
+Choices made for the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A limit or price write happens at the slot's read edge without a read, and a
 same-edge read is never used, because forwarding at distance 4 always
-overrides it. One choice differs between model and RTL. In the model an
-account-state read slot writes back the word it read and so is a forwarding
-source. In the RTL a read slot neither writes back nor forwards, and the
-forwarding match skips it. The model has not been run with the RTL's choice.
+overrides it. In ``engine_pipeline`` an account-state read slot writes back
+the word it read and so is a forwarding source. In the RTL a read slot
+neither writes back nor forwards, and the forwarding match skips it. The
+model has not been run with the RTL's choice. In ``slot_schedule`` the window
+starts one cycle after the latest first decision of an undisturbed epoch, as
+cycle 15 does in the hardware, and the observers that judge a capped epoch
+restart only at an opening with no lag, no stall in its last cycle, the
+credit free and no access waiting or granted.
+
+Findings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fix
+   * - A lane's done bit for a parity falls at the close that opens epoch n
+       while epoch n-2 of that parity still drains, and the tree deadlocks.
+     - The tree judges a parity closed from its own epoch tracking, never
+       from the close pulse alone.
+   * - Ready for the first cycles of an epoch was computed for the old
+       epoch, so an order of epoch n could enter while n-2 was inside.
+     - Ready and the hold are decided for the epoch of the cycle in which
+       they apply, ahead of the close.
+   * - Epoch tracking in a few bits aliases after a long stall.
+     - The tree tracks its oldest epoch with the full 24-bit epoch number.
+   * - An access granted while the root is empty makes the order that
+       reaches the root in the slot's cycle wait, which read as lag and
+       capped a second epoch at 30.
+     - Such a slot is booked as a scheduled slot, and the lag is counted at
+       the egress.
+   * - A free-slot grant in a window's last cycles passes in the next
+       window, and every later full window slips by one slot. With the lag
+       at the egress and no blackout at the end of the window, an access
+       arriving at the cap decision after such a grant waited past its bound.
+     - No free-slot grant in the last 8 cycles of a window, and slots still
+       due at a window's start come off its free slots.
+   * - A grant in a window's first cycle is lost to the counter restart, so
+       the window serves one access more than its free slots and an epoch is
+       capped with no access and no stall behind it.
+     - No free-slot grant in the window's first cycle.
+
+With the model at its present size, removing the displaced-order booking,
+the carry of due slots or the free slots ahead from the reserve fails no
+check. The window's one cycle of margin absorbs one displaced order, and the
+decision comes early in the running window, so these parts are covered by
+the bench and not by the model. Removing the half share of free slots while
+the stream is behind leaves the lag unrecovered after 5 closes.

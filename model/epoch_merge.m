@@ -224,14 +224,21 @@ begin
   return lag - 1;
 end;
 
--- no entry of the epoch two before the open one anywhere
+-- No entry of the epoch two before the open one anywhere. The hold covers
+-- the engine as well as the lanes and the tree, and is decided at the close,
+-- not ahead of it. A model of the hardware's hold, lanes and tree only and
+-- decided ahead, with no ring-full term in ready, did not finish within the
+-- time-out even with time stopped while the engine holds an entry two closes
+-- old or one epoch older than the tree, so that hold is not checked here.
 function admit_condition(): boolean;
 begin
   return lag <= 1 & !engine_holds(parity);
 end;
 
 -- Ready in the first cycle of an epoch already obeys that epoch's admission
--- and count, so the lanes must see the close coming.
+-- and count, so the lanes must see the close coming. The cap is fixed at its
+-- full value, because a port may always offer fewer orders than its cap, so a
+-- lower cap is already among the environment's choices.
 function ready_condition(p: port_t): boolean;
 begin
   return admitted & lane[p].count < CAP & lane[p].ring_count < RING;
