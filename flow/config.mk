@@ -50,8 +50,8 @@ export MAX_ROUTING_LAYER = M7
 # far ends hang on M2 and M3, 5% over the limit at the fast corner.
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10
-# Hold keeps 15 ps in hand, because flat timing of the chip reads a block's
-# hold a few ps worse than the block alone.
+# Hold keeps 15 ps in hand for the chip's own analysis of the block, since
+# extraction takes most of the flow's margin back.
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
