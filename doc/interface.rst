@@ -248,17 +248,21 @@ saturation). It goes above 0 only through egress backpressure, and a
 decision that waits in the egress buffer counts as late. The lag counts
 slots, not the decisions still due, because at saturation the last decisions
 of epoch n-1 are always still due about 12 cycles into epoch n+1.
-``ADMISSION.LAG`` shows the lag while it is above 0.
+``ADMISSION.LAG`` shows the lag while it is above 0, and stays at 2,047 for
+a larger lag.
 
 The cap of epoch n+1 is fixed in cycle 251 of epoch n (``time_base[7:0]``
-at 251), from two figures:
+at 251). The block sees the egress one cycle late, so the decision takes the
+lag as it stands after the egress cycle 249 and counts the running window's
+cycles from 250 on as still to come. It rests on two figures:
 
 - the need, which is the lag when it is above 0, plus 1 if a table access is
-  waiting for a slot in that cycle;
+  waiting for a slot in cycle 251;
 - the reserve, which is the free slots still to come: 8 for each step of the
   cap of epoch n below 32 (its window has not started yet), and the free
   slots of the running window that lie ahead of its remaining scheduled
-  slots.
+  slots (the window's cycles from 250 to its end, 270 at the latest, less
+  the slots still scheduled in them).
 
 If the need is at most the reserve, the cap is 32. Otherwise it is 30 while
 the lag is above 0, and 31 when it is not. ``ADMISSION.CAP`` shows the cap of
@@ -290,11 +294,14 @@ epoch n+2 the reserve of 8 already covers it, so epoch n+3 is at 32 again.
 Examples at saturation, with every port offering all the time:
 
 - With no table access and no backpressure, every cap is 32 and the egress
-  gives 1,000 decisions in every 1,000 cycles, 12 cycles after each close.
+  gives 1,000 decisions in every 1,000 cycles, the first of each epoch 12
+  cycles after its close.
 - With table accesses back to back, one always waits, and the caps go 31,
   32, 31, 32. Every capped window serves 8 accesses, 4 an epoch on average.
-- An egress stall of L cycles leaves a lag of L - 3. Up to 3 cycles it only
-  moves the first decisions later, to at most cycle 15. A 20-cycle stall
+- Without table traffic, an egress stall of L cycles leaves a lag of L - 3.
+  Up to 3 cycles it leaves no lag, and the first decisions stay up to 3
+  cycles later, at most at cycle 15, for as long as the ports stay
+  saturated. A 20-cycle stall
   leaves a lag of 17, so the next two epochs are capped at 30. The first
   decisions of the epochs after the stall come 32, 32, 16 and then 12 cycles
   after their closes. Every window of an epoch at 30 gives 16 slots to the
