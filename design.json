@@ -57,6 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=slots",
+      "+test=admission",
       "+test=held",
       "+test=two_epochs",
       "+test=tables",

@@ -11,6 +11,12 @@ was changed after the full sign-off pass. That change was reviewed by a
 reader who had no part in it, from the requirements, the plan, the grid and
 bump scripts and the kit's rules, with the same aim (cases P1 to P3).
 
+Case S2 was reopened, and the admission was changed so that each port takes
+32 orders an epoch. The plan's reading of that change gave cases A1 to A4. A
+reader with no part in the change then worked cases through the
+specification and the RTL, with runs of a bench of its own, and found cases
+A5 to A8. The slot schedule model found M1 and M2, and the testbench B1.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -25,8 +31,9 @@ bump scripts and the kit's rules, with the same aim (cases P1 to P3).
        of egress stall in one epoch push every later first decision to
        close + 17, and the lag never drains.
      - serious
-     - At most 31 orders per port per epoch (248 in all), at most 8 table
-       slots per epoch with further accesses held, and a latency bound of 14
+     - First fixed with a cap of 31 and at most 8 table slots an epoch. That
+       cap was replaced under S2 by a cap of 32 that drops to 31 or 30 only
+       when table accesses or the lag need slots, and a latency bound of 14
        cycles in the worst case.
      - ``slots``
    * - R2
@@ -136,12 +143,13 @@ bump scripts and the kit's rules, with the same aim (cases P1 to P3).
      - ``held``
    * - S2
      - With the cap of 31, eight saturated ports give at most 968.75
-       decisions per 1,000 cycles, against one decision per cycle.
-     - not changed
-     - The engine's rate is one decision a cycle. The locked figure is
-       measured over each epoch's burst, from its first to its last
-       decision, where the engine gives one a cycle. The 8 free slots are
-       what the table accesses and the recovery from backpressure need (R1).
+       decisions per 1,000 cycles, against one decision per cycle. A figure
+       taken over each epoch's burst hides the 8 idle cycles.
+     - serious
+     - First recorded as not changed, then reopened. Each port takes 32
+       orders an epoch, and the cap drops to 31 or 30 only when a waiting
+       table access or the lag needs more slots than are already reserved.
+       The rate is measured over 8 whole saturated epochs.
      - ``workload``
    * - S3
      - A table access waits for a slot. An AXI reset alone clears the
@@ -201,3 +209,93 @@ bump scripts and the kit's rules, with the same aim (cases P1 to P3).
      - The integration notes limit chip straps over the block to 1.4 um,
        centred on the pins.
      - integration notes, Power
+   * - A1
+     - At saturation the epoch two before is still in the tree at every
+       opening. A lane that lowers ready only after it sees the close takes
+       an order in cycles 0 to 2 whose parity matches the draining epoch.
+     - serious
+     - The hold is decided ahead of the boundary with the rest of ready, for
+       the epoch that the next cycle shows. At saturation it holds every
+       port for the first 8 cycles of each epoch.
+     - assertion at every opening in ``workload``, ``slots`` and
+       ``admission``
+   * - A2
+     - After a 20-cycle stall at saturation, 8 table accesses a window fill
+       every capped window, and the lag stays for as long as they go on.
+     - serious
+     - While the stream is behind, the cap is 30 and table accesses take at
+       most half of a window's free slots.
+     - ``slots`` (30-cycle stall under table traffic)
+   * - A3
+     - An access arriving in epoch E caps E+1, still waits at E+2's opening
+       and caps E+2 too, so one access costs 16 orders.
+     - serious
+     - An epoch is capped only when the need exceeds the reserve, which
+       counts the free slots of capped epochs whose windows are still to
+       come.
+     - ``admission`` (one access at five points of an epoch)
+   * - A4
+     - A price write during a 3,000-cycle egress stall at saturation finds
+       no room in any full window and waits for about 3,400 cycles.
+     - serious
+     - An access is also granted in any cycle in which the root issues no
+       order, egress stalls included.
+     - ``admission`` (answered in 16 cycles during a 3,000-cycle stall)
+   * - A5
+     - An egress stall of 1 to 9 cycles at saturation never stops the engine,
+       so the lag counted at the issue stays at -3 while the decisions held
+       in the egress buffer never drain, and every later first decision comes
+       up to 9 cycles late.
+     - serious
+     - The lag is counted at the egress, against the decisions taken there,
+       with the window from cycle 15 after the close.
+     - ``slots`` (stalls of 3, 20 and 40 cycles)
+   * - A6
+     - An access granted in a window's first cycle is judged against the old
+       window and counted in the new full one, and every later first
+       decision comes one cycle late.
+     - minor
+     - No free-slot grant in a window's first cycle, and slots still due at
+       a window's start come off its free slots.
+     - slot schedule model (the grant's cycle is not seen at the ports)
+   * - A7
+     - The specification started the window in cycle 7, and the RTL counted
+       its first slot in cycle 8.
+     - minor
+     - The window is defined at the egress from cycle 15, and the RTL counts
+       its first slot in cycle 16, where the registered decision pulse shows
+       the handshake of cycle 15.
+     - ``slots``, ``admission``
+   * - A8
+     - The specification's examples gave a start-of-epoch hold of 3 to 6
+       cycles and a lag of about 17 after a 20-cycle stall, and the runs
+       gave 8 cycles and 11 with the issue-side lag.
+     - minor
+     - The examples were rewritten from runs of the final rule (a 20-cycle
+       stall leaves a lag of 17 and two epochs at 30).
+     - ``slots``
+   * - M1
+     - An access granted on an empty root delays the order that reaches the
+       root in the slot's cycle. That reads as lag and caps a second epoch at
+       30.
+     - moderate
+     - The engine reports the displaced order, and the slot is scheduled
+       like a free-slot grant.
+     - slot schedule model, ``resets_core`` (an access one cycle before the
+       first order, on seeds whose clock phase lets it land there)
+   * - M2
+     - A free-slot grant in a window's last cycles passes at the egress in
+       the next window and moves every later full window by one slot.
+     - moderate
+     - No free-slot grant in the last 8 cycles of a window, the distance from
+       grant to egress.
+     - slot schedule model (the grant's cycle is not seen at the ports)
+   * - B1
+     - With the egress stalled from cycle 221 to 256, the bench expected a
+       cap of 30 and the RTL gave 32, because the RTL takes the lag after
+       egress cycle 249 and the window from 250, and the specification said
+       251.
+     - minor
+     - The specification now states the RTL's accounting, in which the lag
+       and the window meet at the same cycle.
+     - ``admission`` (directed decision case)

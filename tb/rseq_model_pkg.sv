@@ -2,7 +2,15 @@
 package rseq_model_pkg;
 
   localparam int PORTS = 8;
-  localparam int PORT_CAP = 31;
+  localparam int PORT_CAP = 32;
+  localparam int PORT_CAP_LOW = 30;
+  localparam int EPOCH_SLOTS = 256;
+  localparam int WINDOW_START = 15;
+  localparam int ISSUE_TO_EGRESS = 7;
+  localparam int CAP_DECISION = 251;
+  localparam int ACCESS_WAIT_MAX = 532;
+  localparam int LAG_SHOWN_MAX = 2047;
+  localparam int SCHEDULE_HISTORY = 1024;
   localparam int ACCOUNTS = 512;
   localparam int INSTRUMENTS = 256;
   localparam int MAX_HYPOTHESES = 64;
@@ -280,6 +288,94 @@ package rseq_model_pkg;
     bit [23:0] epoch;
   } tally_t;
 
+  // Slot schedule and lag as the ports show them. The window of an epoch is
+  // EPOCH_SLOTS cycles at the egress from WINDOW_START cycles after its close,
+  // with one slot for each of its orders first. The lag is the slots passed
+  // less the decisions taken at the egress; table accesses granted free slots
+  // lower it and add slots, and the ports cannot tell them apart from others.
+  class rseq_schedule;
+    longint passed = 0;
+    longint taken = 0;
+    longint due = 0;
+    longint window_end = -1;
+    longint starts[$];
+    int     sizes[$];
+    longint first_cycle = -1;
+    longint last_cycle = -1;
+    longint hist_passed[SCHEDULE_HISTORY];
+    longint hist_taken[SCHEDULE_HISTORY];
+    longint hist_due[SCHEDULE_HISTORY];
+    longint hist_left[SCHEDULE_HISTORY];
+    longint hist_start[SCHEDULE_HISTORY];
+    bit     hist_table[SCHEDULE_HISTORY];
+
+    // core reset: no window runs after it
+    function void restart(longint cycle);
+      passed = 0;
+      taken = 0;
+      due = 0;
+      window_end = -1;
+      starts.delete();
+      sizes.delete();
+      first_cycle = -1;
+      last_cycle = cycle;
+    endfunction
+
+    function void close(longint cycle, int orders);
+      starts.push_back(cycle + WINDOW_START);
+      sizes.push_back(orders);
+    endfunction
+
+    // taken: a decision taken at the egress; waiting: a table access may wait
+    function void step(longint cycle, bit taken_now, bit waiting);
+      if (first_cycle < 0) first_cycle = cycle;
+      while (starts.size() > 0 && starts[0] <= cycle) begin
+        due += sizes[0];
+        window_end = starts[0] + EPOCH_SLOTS - 1;
+        void'(starts.pop_front());
+        void'(sizes.pop_front());
+      end
+      if (due > 0) begin
+        passed++;
+        due--;
+      end
+      if (taken_now) taken++;
+      hist_passed[cycle % SCHEDULE_HISTORY] = passed;
+      hist_taken[cycle % SCHEDULE_HISTORY] = taken;
+      hist_due[cycle % SCHEDULE_HISTORY] = due;
+      hist_left[cycle % SCHEDULE_HISTORY] = window_end > cycle ? window_end - cycle : 0;
+      hist_start[cycle % SCHEDULE_HISTORY] = window_end - EPOCH_SLOTS + 1;
+      hist_table[cycle % SCHEDULE_HISTORY] = waiting;
+      last_cycle = cycle;
+    endfunction
+
+    function bit known(longint at);
+      return first_cycle >= 0 && at >= first_cycle && at <= last_cycle && last_cycle - at < SCHEDULE_HISTORY - 1;
+    endfunction
+
+    // the lag at the end of cycle at, free-slot accesses aside
+    function longint lag(longint at);
+      return hist_passed[at % SCHEDULE_HISTORY] - hist_taken[at % SCHEDULE_HISTORY];
+    endfunction
+
+    // scheduled slots of the running window still to come after cycle at, and its cycles left
+    function longint due_after(longint at);
+      return hist_due[at % SCHEDULE_HISTORY];
+    endfunction
+
+    function longint left_after(longint at);
+      return hist_left[at % SCHEDULE_HISTORY];
+    endfunction
+
+    function longint window_start(longint at);
+      return hist_start[at % SCHEDULE_HISTORY];
+    endfunction
+
+    function bit table_at(longint at);
+      return hist_table[at % SCHEDULE_HISTORY];
+    endfunction
+  endclass
+
   class rseq_model;
     // ingress
     bit [7:0]  running_key[PORTS];
@@ -288,6 +384,8 @@ package rseq_model_pkg;
     bit [23:0] epoch;
     bit        closes_uncertain;
     longint    samples_since_reset;
+    int        closed_size;
+    int        closed_cap;
     order_t    open_orders[PORTS][$];
     order_t    closed_orders[$];
     int        inside_by_epoch[bit [23:0]];
@@ -361,6 +459,10 @@ package rseq_model_pkg;
       int total = 0;
       int first = closed_orders.size();
 
+      closed_size = 0;
+      closed_cap = 0;
+      for (int p = 0; p < PORTS; p++) if (port_count[p] > closed_cap) closed_cap = port_count[p];
+
       forever begin
         int best = -1;
         for (int p = 0; p < PORTS; p++) begin
@@ -377,6 +479,7 @@ package rseq_model_pkg;
         end
       end
       if (total > 0) closed_orders[closed_orders.size() - 1].last_of_epoch = 1;
+      closed_size = total;
       tally.closes++;
       reset_ingress();
     endfunction
@@ -714,6 +817,11 @@ package rseq_model_pkg;
           default: if (!hypotheses[h].price_known[index[7:0]]) return 0;
         endcase
       end
+      return 1;
+    endfunction
+
+    function bit enabled_everywhere(int account);
+      foreach (hypotheses[h]) if (!hypotheses[h].limits_known[account[8:0]] || !hypotheses[h].limits[account[8:0]][0]) return 0;
       return 1;
     endfunction
 

@@ -16,6 +16,7 @@ module rseq_tb;
   localparam bit [11:0] REG_CLOSES = 12'h02C;
   localparam bit [11:0] REG_TABLE_ACCESSES = 12'h030;
   localparam bit [11:0] REG_EGRESS_STALLS = 12'h034;
+  localparam bit [11:0] REG_ADMISSION = 12'h038;
   localparam bit [11:0] REG_TBL_INDEX = 12'h040;
   localparam bit [11:0] REG_TBL_WDATA_LO = 12'h044;
   localparam bit [11:0] REG_TBL_WDATA_HI = 12'h048;
@@ -283,6 +284,50 @@ module rseq_tb;
 
   tally_t      history[HISTORY];
 
+  // admission as the ports show it
+  rseq_schedule schedule;
+  bit          path_clear = 0;
+  bit          table_busy = 0;
+  bit          table_cut = 0;
+  bit [2:0]    cap_allowed[bit [23:0]];
+  int          cap_hit[bit [23:0]];
+  int          blocked_cycles[PORTS] = '{default: 0};
+  longint      table_w[$];
+  longint      table_b[$];
+  longint      all_valid_since = 0;
+  int          cap_read[bit [23:0]];
+  int          epoch_cap[bit [23:0]];
+  int          epoch_orders[bit [23:0]];
+  longint      first_accept[bit [23:0]];
+  longint      tree_left[bit [23:0]];
+  int          openings_checked = 0;
+  int          opening_margin = 1000;
+  int          held_at_cap = 0;
+  int          held_at_cap_flagged = 0;
+  longint      first_decision[bit [23:0]];
+  longint      first_gap[bit [23:0]];
+  int          latency_of[bit [23:0]];
+  bit [23:0]   rate_from = 0;
+  int          rate_epochs = 0;
+  longint      rate_first = -1;
+  longint      rate_count = 0;
+  int          rate_result = -1;
+  longint      table_wait_last = 0;
+  longint      table_wait_max = 0;
+  longint      table_seen = -100000;
+  int          admission_cap = 0;
+  int          admission_lag = 0;
+  int          admission_reads = 0;
+  int          caps_fixed = 0;
+  int          cap_hits = 0;
+  bit          table_traffic_on = 0;
+  longint      table_answers[$];
+  bit          table_traffic_done = 1;
+  int          count_before[PORTS] = '{default: 0};
+  bit          held_arrival[longint];
+  bit          egress_taken = 0;
+  bit          egress_new_clear = 0;
+
   always @(posedge clk) begin
     core_reset_sample();
     if (judging) begin
@@ -290,6 +335,7 @@ module rseq_tb;
       ingress_sample();
       egress_sample();
       bist_sample();
+      admission_sample();
       history[cycle % HISTORY] = model.tally;
     end
     drive_core();
@@ -328,13 +374,167 @@ module rseq_tb;
     bist_running = 0;
     egress_waiting = 0;
     for (int p = 0; p < PORTS; p++) last_blocked[p] = cycle;
+    schedule.restart(cycle);
+    table_busy = 0;
+    table_cut = 0;
+    table_ended(cycle);
+    path_clear = 1;
+    count_before = '{default: 0};
+    tree_left.delete();
+    first_accept.delete();
   endfunction
 
   function automatic void time_sample();
     bit        was_valid = model.epoch_valid;
     bit [23:0] closing = model.epoch;
+    int        counts[PORTS] = model.port_count;
     if (core_low >= 3) return;
-    if (model.sample_time(time_base) && was_valid) close_cycle[closing] = cycle;
+    if (model.sample_time(time_base) && was_valid) begin
+      close_cycle[closing] = cycle;
+      schedule.close(cycle, model.closed_size);
+      epoch_cap[closing] = model.closed_cap;
+      epoch_orders[closing] = model.closed_size;
+      count_before = counts;
+      forget_epochs(closing);
+    end
+  endfunction
+
+  // records of epochs long gone
+  function automatic void forget_epochs(bit [23:0] now);
+    bit [23:0] old[$];
+    foreach (first_accept[e]) if (24'(now - e) >= 24'd16 && 24'(now - e) < 24'h80_0000) old.push_back(e);
+    foreach (old[i]) first_accept.delete(old[i]);
+    old.delete();
+    foreach (tree_left[e]) if (24'(now - e) >= 24'd16 && 24'(now - e) < 24'h80_0000) old.push_back(e);
+    foreach (old[i]) tree_left.delete(old[i]);
+  endfunction
+
+  // table accesses from the W handshake of TBL_CMD to their end, kept for a while
+  function automatic void table_ended(longint at);
+    while (table_b.size() > 0 && table_b[0] >= 0 && table_b[0] < cycle - 4 * EPOCH_SLOTS) begin
+      void'(table_w.pop_front());
+      void'(table_b.pop_front());
+    end
+    foreach (table_b[i]) if (table_b[i] < 0) table_b[i] = at;
+  endfunction
+
+  // caps as a set: bit 0 for 30, bit 1 for 31, bit 2 for 32
+  function automatic bit [2:0] cap_set(bit [23:0] epoch);
+    return cap_allowed.exists(epoch) ? cap_allowed[epoch] : 3'b111;
+  endfunction
+
+  function automatic string caps_named(bit [2:0] set);
+    string text = "";
+    for (int k = 0; k < 3; k++) if (set[k]) text = {text, $sformatf(" %0d", PORT_CAP_LOW + k)};
+    return text;
+  endfunction
+
+  // The least cap that the open epoch can have: what the rule gives from the
+  // ports at cycle 251 of the epoch before, what a port has taken in it, and
+  // what ADMISSION showed in it.
+  function automatic int cap_lower(bit [23:0] epoch);
+    bit [2:0] set = cap_set(epoch);
+    int       low = set[0] ? PORT_CAP_LOW : set[1] ? PORT_CAP - 1 : PORT_CAP;
+    if (cap_read.exists(epoch) && cap_read[epoch] > low) low = cap_read[epoch];
+    for (int p = 0; p < PORTS; p++) if (model.port_count[p] > low) low = model.port_count[p];
+    return low;
+  endfunction
+
+  function automatic int cap_upper(bit [23:0] epoch);
+    bit [2:0] set = cap_set(epoch);
+    int       high = set[2] ? PORT_CAP : set[1] ? PORT_CAP - 1 : PORT_CAP_LOW;
+    if (cap_read.exists(epoch) && cap_read[epoch] < high) high = cap_read[epoch];
+    return high;
+  endfunction
+
+  // The cap rule at cycle 251 of epoch n gives the cap of n+1. It takes the lag
+  // after the egress cycle 249 and counts the running window's cycles from 250
+  // on as still to come. Table accesses that may have taken free slots, and a
+  // waiting access, widen the set, because the pins do not show when an access
+  // reaches the engine.
+  function automatic void decide_caps(bit [23:0] epoch);
+    longint   decided = cycle - 1;
+    longint   seen = decided - 2;
+    bit [2:0] result = 0;
+    bit [2:0] now = cap_set(epoch);
+    int       room = 0;
+    bit       waiting = 0;
+    longint   start;
+
+    // the cap that the open epoch showed, where the ports or ADMISSION showed one
+    if (cap_hit.exists(epoch)) now = 3'b001 << (cap_hit[epoch] - PORT_CAP_LOW);
+    else if (cap_read.exists(epoch) && cap_read[epoch] >= PORT_CAP_LOW && cap_read[epoch] <= PORT_CAP)
+      now = 3'b001 << (cap_read[epoch] - PORT_CAP_LOW);
+    if (!schedule.known(seen)) begin
+      cap_allowed[epoch + 24'd1] = 3'b111;
+      return;
+    end
+    for (longint at = decided - 1; at <= decided; at++) if (schedule.table_at(at)) waiting = 1;
+
+    // accesses that may have been granted in the running window
+    start = schedule.window_start(seen);
+    foreach (table_w[i]) if (table_w[i] <= decided && (table_b[i] < 0 || table_b[i] >= start)) room++;
+
+    for (int r = 0; r <= room; r++)
+      for (int w = 0; w <= int'(waiting); w++)
+        for (int k = 0; k < 3; k++) begin
+          longint lag = schedule.lag(seen) - r;
+          longint need = (lag > 0 ? lag : 0) + w;
+          longint ahead = schedule.left_after(seen) - schedule.due_after(seen) - r;
+          longint reserve = 8 * (2 - k) + (ahead > 0 ? ahead : 0);
+          if (!now[k]) continue;
+          if (need <= reserve) result[2] = 1;
+          else if (lag > 0) result[0] = 1;
+          else result[1] = 1;
+        end
+    cap_allowed[epoch + 24'd1] = result;
+    if ($countones(result) == 1) caps_fixed++;
+  endfunction
+
+  // No order of epoch n may be taken while entries of epoch n-2 or older are in
+  // the lanes or the tree. With the egress path clear, the last entry of an
+  // epoch left the tree ISSUE_TO_EGRESS cycles before its decision reached egr_valid.
+  function automatic void note_tree_left(bit [23:0] epoch, longint left);
+    tree_left[epoch] = left;
+    foreach (first_accept[e]) begin
+      bit [23:0] age = e - epoch;
+      if (age < 24'd2 || age >= 24'h80_0000) continue;
+      if (first_accept[e] <= left)
+        error($sformatf("an order of epoch 0x%0h was accepted at cycle %0d, while epoch 0x%0h was in the tree until cycle %0d",
+                        e, first_accept[e], epoch, left));
+      if (age == 24'd2) note_opening(left, first_accept[e]);
+    end
+  endfunction
+
+  // Ready rises at most 3 cycles after the entries of epoch n-2 have left the
+  // tree, or after the epoch opens, so with every port offering the first
+  // order of epoch n is taken within 4 cycles of the later of the two.
+  function automatic void note_opening(longint left, longint opened);
+    int     margin = int'(opened - left);
+    longint start = opened - longint'(8'(time_base[7:0] - 8'(cycle - opened)));
+    openings_checked++;
+    if (margin < opening_margin) opening_margin = margin;
+    if (all_valid_since <= left + 1 && all_valid_since <= start && opened > left + 4 && opened > start + 3)
+      error($sformatf("with every port offering, the first order of an epoch was taken in its cycle %0d, %0d cycles after epoch n-2 left the tree",
+                      opened - start, margin));
+  endfunction
+
+  function automatic void note_cap_hit(int p, bit [23:0] epoch);
+    int count = model.port_count[p];
+    if (!cap_set(epoch)[count - PORT_CAP_LOW])
+      error($sformatf("port %0d held at %0d orders in epoch 0x%0h, where the rule gives a cap of%s", p, count, epoch,
+                      caps_named(cap_set(epoch))), "cap");
+    if (cap_hit.exists(epoch) && cap_hit[epoch] != count)
+      error($sformatf("ports held at %0d and %0d orders in epoch 0x%0h", cap_hit[epoch], count, epoch));
+    cap_hit[epoch] = count;
+    cap_hits++;
+  endfunction
+
+  function automatic void admission_sample();
+    if (core_low >= 3 || first_after_core_reset) return;
+    schedule.step(cycle, egress_taken, table_busy);
+    if (table_busy) table_seen = cycle;
+    if (time_base[7:0] == 8'(CAP_DECISION + 1)) decide_caps(time_base[31:8]);
   endfunction
 
   // Entries of an epoch leave the merge tree before their decisions leave the
@@ -352,7 +552,12 @@ module rseq_tb;
     bit        stopped = core_low >= 3 || first_after_core_reset;
     bit        enable_on = shadow_enable_known && shadow_enable && !ctrl_writing;
     bit        enable_off = shadow_enable_known && !shadow_enable && !ctrl_writing && cycle > ctrl_answer_cycle + 4;
+    int        cap_low = cap_lower(epoch);
+    int        cap_high = cap_upper(epoch);
+    bit        other = core_low > 0 || first_after_core_reset || !enable_on || bist_running || all_older > 0 ||
+                       (last_cycles && next_older > 0);
 
+    if (ing_valid != 8'hFF || other) all_valid_since = cycle + 1;
     for (int p = 0; p < PORTS; p++) begin
       bit     taken = ing_valid[p] && ing_ready[p] === 1'b1;
       bit     blocked;
@@ -360,11 +565,15 @@ module rseq_tb;
 
       // readiness (the last two cycles of an epoch may already follow the next one)
       blocked = core_low > 0 || first_after_core_reset || !enable_on || bist_running ||
-                model.port_count[p] >= PORT_CAP || all_older > 0 ||
-                (model.port_count[p] - int'(accepted_before[p]) == PORT_CAP - 1 && ready_before[p]) ||
+                model.port_count[p] >= cap_low || all_older > 0 ||
+                (model.port_count[p] - int'(accepted_before[p]) == cap_low - 1 && ready_before[p]) ||
                 (last_cycles && next_older > 0);
       ready_before[p] = ing_ready[p] === 1'b1;
       accepted_before[p] = 0;
+      // a port held low longer than ready takes to rise, for no other cause, shows the cap
+      if (ing_valid[p] && ing_ready[p] !== 1'b1 && !other) blocked_cycles[p]++;
+      else blocked_cycles[p] = 0;
+      if (blocked_cycles[p] == 5 && model.port_count[p] >= PORT_CAP_LOW) note_cap_hit(p, epoch);
       if (blocked) last_blocked[p] = cycle;
       else if (ing_ready[p] !== 1'b1 && cycle > last_blocked[p] + 3)
         error($sformatf("port %0d ready low with no cause (epoch 0x%0h cycle %0d of it, %0d accepted)",
@@ -382,14 +591,24 @@ module rseq_tb;
 
       if (enable_off) error($sformatf("port %0d accepted an order while CTRL.ENABLE is 0", p));
       if (bist_running) error($sformatf("port %0d accepted an order during a memory BIST run", p));
-      if (model.port_count[p] >= PORT_CAP)
-        error($sformatf("port %0d accepted a descriptor beyond %0d in epoch 0x%0h", p, PORT_CAP, epoch));
+      if (model.port_count[p] >= cap_high)
+        error($sformatf("port %0d accepted a descriptor beyond %0d in epoch 0x%0h", p, cap_high, epoch), "beyond cap");
       if (older > PAST_TREE)
         error($sformatf("port %0d accepted an order of epoch 0x%0h while %0d decisions of epoch 0x%0h are inside",
                         p, epoch, older, epoch - 24'd2), "three epochs");
 
+      // an order held across the close by the cap of 32
+      if (model.port_count[p] == 0 && count_before[p] == PORT_CAP && close_cycle.exists(epoch - 24'd1) &&
+          offered[p].descriptor.stamp_epoch == 2'(epoch - 24'd1)) begin
+        held_at_cap++;
+        held_arrival[model.arrivals] = 1;
+      end
       order = model.accept(p, offered[p].descriptor, time_base, cycle);
       accepted_before[p] = 1;
+      if (!first_accept.exists(order.epoch)) begin
+        first_accept[order.epoch] = cycle;
+        if (tree_left.exists(order.epoch - 24'd2)) note_opening(tree_left[order.epoch - 24'd2], cycle);
+      end
       if (order.descriptor.stamp_epoch != epoch[1:0] && order.descriptor.stamp <= time_base[7:0]) held_by_stamp++;
       if (time_base[7:0] == 8'd0) accepted_at_close++;
       if (log_acceptances) accepted_log.push_back(order);
@@ -400,17 +619,25 @@ module rseq_tb;
     bit [95:0] expected;
     order_t    next;
     bit        window = core_low == 1 || core_low == 2;
+    bit        fresh;
 
+    egress_taken = 0;
+    egress_new_clear = path_clear;
     if (core_low >= 3 || first_after_core_reset) begin
       if (egr_valid !== 1'b0) error("egr_valid high during the core reset or in the first cycle after it");
       egress_waiting = 0;
+      path_clear = 1;
       return;
     end
 
     if (egress_waiting && !window && (egr_valid !== 1'b1 || egr_data !== egress_held))
       error("egress decision withdrawn or changed before it was taken");
+    fresh = egr_valid === 1'b1 && !egress_waiting;
     egress_waiting = egr_valid === 1'b1 && egr_ready !== 1'b1;
     egress_held = egr_data;
+    // the egress path is clear once egr_valid is low, until a decision waits
+    if (egr_valid !== 1'b1) path_clear = 1;
+    else if (egr_ready !== 1'b1) path_clear = 0;
     if (egr_valid !== 1'b1) return;
 
     if (!model.next_order(next)) begin
@@ -418,8 +645,13 @@ module rseq_tb;
       if (egr_ready) egress_waiting = 0;
       return;
     end
+    if (fresh) begin
+      if (next.last_of_epoch && egress_new_clear && !window) note_tree_left(next.epoch, cycle - ISSUE_TO_EGRESS);
+      if (next.first_of_epoch) note_rate(next.epoch);
+    end
     if (next.first_of_epoch && !first_valid_seen.exists(next.serial)) begin
       first_valid_seen[next.serial] = 1;
+      first_decision[next.epoch] = cycle;
       note_latency(next);
     end
     if (egr_ready !== 1'b1) begin
@@ -432,12 +664,19 @@ module rseq_tb;
                       describe_order(next), describe_word(egr_data), describe_word(expected)));
     note_model();
     if (log_decisions) decision_log.push_back(egr_data);
+    if (!window) egress_taken = 1;
+    if (held_arrival.exists(next.arrival)) begin
+      if (egr_data[63:60] == 4'd2) held_at_cap_flagged++;
+      held_arrival.delete(next.arrival);
+    end
+    if (rate_first >= 0 && rate_result < 0 && 24'(next.epoch - rate_from) < 24'(rate_epochs)) rate_count++;
 
     if (next.first_of_epoch) begin
       burst_first = cycle;
       burst_count = 0;
     end
     burst_count++;
+    if (cycle - burst_first + 1 != burst_count && !first_gap.exists(next.epoch)) first_gap[next.epoch] = cycle;
     if (next.last_of_epoch && measure_rate) begin
       int rate = int'(1000 * burst_count / (cycle - burst_first + 1));
       if (rate_min < 0 || rate < rate_min) rate_min = rate;
@@ -447,12 +686,25 @@ module rseq_tb;
     end
   endfunction
 
+  // decisions per 1000 cycles over whole epochs, from the first decision of the
+  // first to the first decision of the epoch after the last
+  function automatic void note_rate(bit [23:0] epoch);
+    if (rate_epochs == 0 || rate_result >= 0) return;
+    if (epoch == rate_from) begin
+      rate_first = cycle;
+      rate_count = 0;
+    end
+    else if (rate_first >= 0 && epoch == rate_from + 24'(rate_epochs))
+      rate_result = int'(1000 * rate_count / (cycle - rate_first));
+  endfunction
+
   function automatic void note_latency(order_t next);
     longint closed;
     if (!close_cycle.exists(next.epoch)) return;
     closed = close_cycle[next.epoch];
     latency_last = int'(cycle - closed);
     latency_log.push_back(latency_last);
+    latency_of[next.epoch] = latency_last;
     if (latency_from < 0 || closed < latency_from) return;
     if (latency_last > latency_max) latency_max = latency_last;
     if (latency_limit > 0 && latency_last > latency_limit)
@@ -602,6 +854,7 @@ module rseq_tb;
   longint      write_address_cycle = 0;
   longint      write_response_cycle = 0;
   longint      write_valid_cycle = 0;
+  longint      write_data_cycle = 0;
   int          write_access = 0;
   int          write_axi_reset_at = -1;
   int          write_core_reset_after = -1;
@@ -690,6 +943,13 @@ module rseq_tb;
     if (axi_rvalid === 1'b1 && !(read_busy && read_address_done))
       error("read response with no read waiting for one");
 
+    // an access cut by the AXI reset has finished in the core once the slave takes another
+    if (table_cut && ((axi_awvalid && axi_awready === 1'b1) || (axi_arvalid && axi_arready === 1'b1))) begin
+      table_busy = 0;
+      table_cut = 0;
+      table_ended(cycle);
+    end
+
     // write progress
     if (write_busy && axi_bvalid === 1'b1 && write_response_age == 0) write_valid_cycle = cycle;
     if (read_busy && axi_rvalid === 1'b1 && read_response_age == 0) read_valid_cycle = cycle;
@@ -700,7 +960,10 @@ module rseq_tb;
           write_address_done = 1;
           write_address_cycle = cycle;
         end
-        if (axi_wvalid && axi_wready === 1'b1) write_data_done = 1;
+        if (axi_wvalid && axi_wready === 1'b1) begin
+          write_data_done = 1;
+          write_data_cycle = cycle;
+        end
         if (write_address_done && write_data_done && !write_issued) write_issue();
         if (axi_bvalid === 1'b1) write_response_age++;
       end
@@ -732,6 +995,9 @@ module rseq_tb;
       write_access = model.issue(write_data[0], table_t'(shadow_index[17:16]), int'(shadow_index[8:0]),
                                  {shadow_high, shadow_low}, write_data[6:4]);
       if (!write_data[0]) last_table_read = write_access;
+      table_busy = 1;
+      table_w.push_back(cycle);
+      table_b.push_back(-1);
     end
   endfunction
 
@@ -745,6 +1011,11 @@ module rseq_tb;
     if (write_access >= 0) begin
       model.answer(write_access, write_response == OKAY);
       note_model();
+      table_busy = 0;
+      table_ended(write_valid_cycle);
+      table_wait_last = write_valid_cycle - write_data_cycle;
+      if (write_response == OKAY) table_answers.push_back(write_valid_cycle);
+      if (table_wait_last > table_wait_max) table_wait_max = table_wait_last;
     end
     if (write_response == OKAY) shadow_update(write_address, write_data, write_strobe);
     if (same_register(write_address, REG_CTRL)) begin
@@ -887,6 +1158,7 @@ module rseq_tb;
     write_done = 1;
     write_busy = 0;
     if (write_access >= 0) model.lose(write_access);
+    if (write_access >= 0) table_cut = 1;
     if (same_register(write_address, REG_CTRL)) ctrl_writing = 0;
     if (!write_address_done || !write_data_done) return;
     if (same_register(write_address, REG_CTRL)) shadow_enable_known = 0;
@@ -1082,6 +1354,7 @@ module rseq_tb;
     random_state = {32'h9E3779B9, seed} ^ 64'hD1B54A32D192ED03;
     void'(random32());
     model = new();
+    schedule = new();
     run = new();
     stop_traffic();
     schedule_core_reset(1, 8);
@@ -1100,6 +1373,7 @@ module rseq_tb;
     case (test_name)
       "workload": run.test_workload();
       "slots": run.test_slots();
+      "admission": run.test_admission();
       "held": run.test_held();
       "two_epochs": run.test_two_epochs();
       "tables": run.test_tables();
@@ -1137,7 +1411,7 @@ module rseq_tb;
   function automatic bit mapped(bit [11:0] address);
     case ({address[11:2], 2'b00})
       REG_ID, REG_CTRL, REG_STATUS, REG_EPOCH, REG_SEQUENCE, REG_ORDERS, REG_DECISIONS, REG_REJECTS, REG_CLOSES,
-      REG_TABLE_ACCESSES, REG_EGRESS_STALLS, REG_TBL_INDEX, REG_TBL_WDATA_LO, REG_TBL_WDATA_HI, REG_TBL_CMD,
+      REG_TABLE_ACCESSES, REG_EGRESS_STALLS, REG_ADMISSION, REG_TBL_INDEX, REG_TBL_WDATA_LO, REG_TBL_WDATA_HI, REG_TBL_CMD,
       REG_TBL_RDATA_LO, REG_TBL_RDATA_HI, REG_BIST_CTRL, REG_BIST_STATUS, REG_BIST_FAIL, REG_BIST_CYCLES: return 1;
       default: return 0;
     endcase
@@ -1418,7 +1692,108 @@ module rseq_tb;
       if (shadow_enable_known && !ctrl_writing && value[0] !== shadow_enable)
         error($sformatf("STATUS.ENABLED is %0d, CTRL.ENABLE was written %0d", value[0], shadow_enable));
       if (value[3] !== bist_running) error($sformatf("STATUS.BIST_BUSY is %0d", value[3]));
+
+      check_admission(value);
     endtask
+
+    // ADMISSION against the rule: CAP within what the ports allow in the epoch of
+    // the read, LAG within the bounds that the egress gives around it
+    task check_admission(output bit [31:0] value);
+      longint    first;
+      longint    last;
+      bit [31:0] at_first;
+      bit [31:0] at_last;
+      int        cap;
+      int        lag;
+      longint    lag_high = 0;
+      longint    lag_low = 1 << 30;
+      bit        known = 1;
+
+      reg_read(REG_ADMISSION, value);
+      first = read_address_cycle - 4;
+      last = read_response_cycle;
+      wait_cycles(ISSUE_TO_EGRESS + 2);
+      cap = int'(value[5:0]);
+      lag = int'(value[26:16]);
+      admission_cap = cap;
+      admission_lag = lag;
+      admission_reads++;
+      if (value[31:27] != 0 || value[15:6] != 0) error($sformatf("ADMISSION reads 0x%08h with undefined bits set", value));
+      if (!(cap inside {30, 31, 32})) error($sformatf("ADMISSION.CAP reads %0d", cap));
+
+      // the lag at some cycle of the access, lower by table accesses granted free slots
+      for (longint at = first; at <= last; at++) begin
+        longint one;
+        if (!schedule.known(at)) begin
+          known = 0;
+          continue;
+        end
+        one = schedule.lag(at);
+        if (one < 0) one = 0;
+        if (one > LAG_SHOWN_MAX) one = LAG_SHOWN_MAX;
+        if (one > lag_high) lag_high = one;
+        if (one < lag_low) lag_low = one;
+      end
+      if (table_seen > first - 2 * EPOCH_SLOTS) lag_low = 0;
+      if (known && (lag > lag_high || lag < lag_low))
+        error($sformatf("ADMISSION.LAG reads %0d, the egress gives %0d to %0d (cycles %0d to %0d)", lag, lag_low,
+                        lag_high, first, last));
+
+      // the cap of one epoch, away from its first cycles
+      at_first = time_base - 32'(cycle - first);
+      at_last = time_base - 32'(cycle - last);
+      if (at_first[31:8] == at_last[31:8] && at_first[7:0] >= 8'd4 && !bist_running) begin
+        bit [23:0] epoch = at_first[31:8];
+        if (cap >= PORT_CAP_LOW && cap <= PORT_CAP && !cap_set(epoch)[cap - PORT_CAP_LOW])
+          error($sformatf("ADMISSION.CAP reads %0d in epoch 0x%0h, where the rule gives%s", cap, epoch,
+                          caps_named(cap_set(epoch))));
+        if (epoch == epoch_now()) begin
+          cap_read[epoch] = cap;
+          for (int p = 0; p < PORTS; p++)
+            if (model.port_count[p] > cap)
+              error($sformatf("ADMISSION.CAP reads %0d in epoch 0x%0h, in which port %0d took %0d", cap, epoch, p,
+                              model.port_count[p]));
+        end
+        else if (epoch_cap.exists(epoch) && epoch_cap[epoch] > cap)
+          error($sformatf("ADMISSION.CAP reads %0d in epoch 0x%0h, in which a port took %0d", cap, epoch, epoch_cap[epoch]));
+      end
+    endtask
+
+    // TBL_CMD from its W handshake to its B response on the idle engine, in clk cycles
+    task idle_access_length(output longint length);
+      length = 0;
+      axi_delay_max = 0;
+      repeat (3) begin
+        table_check(TABLE_STATE, 127);
+        if (table_wait_last > length) length = table_wait_last;
+        table_write(TABLE_PRICE, 255, {32'd0, 20'd5000, 12'd100});
+        if (table_wait_last > length) length = table_wait_last;
+      end
+      axi_delay_max = 3;
+    endtask
+
+    // the caps that the ports showed, from the epochs' closes
+    function string caps_text(bit [23:0] from, int count);
+      string text = "";
+      for (int k = 0; k < count; k++) begin
+        bit [23:0] e = from + 24'(k);
+        text = {text, epoch_cap.exists(e) ? $sformatf(" %0d", epoch_cap[e]) : " ?"};
+      end
+      return text;
+    endfunction
+
+    function int cap_of(bit [23:0] epoch);
+      return epoch_cap.exists(epoch) ? epoch_cap[epoch] : -1;
+    endfunction
+
+    function string latency_text(bit [23:0] from, int count);
+      string text = "";
+      for (int k = 0; k < count; k++) begin
+        bit [23:0] e = from + 24'(k);
+        text = {text, latency_of.exists(e) ? $sformatf(" %0d", latency_of[e]) : " ?"};
+      end
+      return text;
+    endfunction
 
     // Both resets are low from time zero for their least length: 8 clk and 4 aclk cycles.
     task power_up();
@@ -1442,7 +1817,11 @@ module rseq_tb;
       $display("run %s: %0d cycles, %0d orders, %0d decisions, %0d rejects, %0d table accesses, codes %p",
                test_name, cycle, model.tally.orders, model.tally.decisions, model.tally.rejects,
                model.tally.table_done, model.code_seen);
+      if (held_at_cap_flagged > 0)
+        error($sformatf("%0d orders held across a close at the cap were flagged out of order", held_at_cap_flagged));
       foreach (repeats[kind]) if (repeats[kind] > 3) $display("ERROR %0d times in all: %s", repeats[kind], kind);
+      $display("admission: %0d epochs whose cap the rule fixed, %0d ports held at the cap, %0d ADMISSION reads, %0d epoch openings against the tree",
+               caps_fixed, cap_hits, admission_reads, openings_checked);
       $display("FIGURE cycles %0d", cycle);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
@@ -1464,6 +1843,7 @@ module rseq_tb;
       bit [23:0] late;
       int        port_zero;
       bit        last_cycle;
+      longint    issued_before;
 
       power_up();
       init_tables(0, 63, 0, 31);
@@ -1473,9 +1853,32 @@ module rseq_tb;
       latency_from = cycle;
       latency_limit = LATENCY_LIMIT;
       measure_rate = 1;
-      repeat (5) wait_epoch_start();
+      issued_before = model.tally.table_issued;
 
-      // one epoch in which port 0 holds the 31 smallest keys
+      // eight whole saturated epochs, measured from the first decision of the
+      // first to the first decision of the ninth
+      rate_from = epoch_now() + 1;
+      rate_epochs = 8;
+      repeat (rate_epochs + 2) wait_epoch_start();
+      wait_offset(20);
+      for (int k = 0; k < rate_epochs; k++) begin
+        bit [23:0] e = rate_from + 24'(k);
+        if (!epoch_orders.exists(e) || epoch_orders[e] != PORTS * PORT_CAP || cap_of(e) != PORT_CAP)
+          error($sformatf("measured epoch 0x%0h is not saturated: %0d orders, a port took %0d", e,
+                          epoch_orders.exists(e) ? epoch_orders[e] : -1, cap_of(e)));
+        if (!latency_of.exists(e) || latency_of[e] != 12)
+          error($sformatf("first decision of saturated epoch 0x%0h%s cycles after its close, not 12", e, latency_text(e, 1)));
+      end
+      if (model.tally.table_issued != issued_before) error("a table access during the measured epochs");
+      if (rate_result < 0) error("no rate over eight whole epochs");
+      else if (rate_result < 1000)
+        error($sformatf("%0d decisions per 1000 cycles over %0d saturated epochs", rate_result, rate_epochs));
+      $display("rate over %0d saturated epochs: %0d decisions in %0d cycles, caps%s, latencies%s", rate_epochs,
+               rate_count, first_decision.exists(rate_from + 24'(rate_epochs)) ?
+               first_decision[rate_from + 24'(rate_epochs)] - rate_first : -1,
+               caps_text(rate_from, rate_epochs), latency_text(rate_from, rate_epochs));
+
+      // one epoch in which port 0 holds the 32 smallest keys
       epoch = epoch_now() + 1;
       keyed = epoch;
       log_acceptances = 1;
@@ -1505,77 +1908,398 @@ module rseq_tb;
         if (order.epoch == late && order.port == 0 && order.key == 0 && order.accept_cycle == close_cycle[late] - 1)
           last_cycle = 1;
       end
-      if (port_zero != PORT_CAP) error("no epoch in which port 0 alone held the 31 smallest keys");
+      if (port_zero != PORT_CAP) error("no epoch in which port 0 alone held the 32 smallest keys");
       if (!last_cycle) error("no epoch whose smallest key was accepted in its last cycle");
-      $display("FIGURE decisions_per_kcycle %0d", rate_min);
+      if (latency_max > LATENCY_LIMIT) error($sformatf("close to first decision %0d cycles", latency_max));
+      saturated_run(rate_epochs);
+      $display("FIGURE decisions_per_kcycle %0d", rate_result);
       $display("FIGURE close_to_decision_max %0d", latency_max);
     endtask
 
-    // Full load with eight table accesses an epoch, then a short egress stall
+    // checks of every saturated run: epoch openings checked against the tree, and
+    // orders held across a close at the cap of 32 taken in order
+    function void saturated_run(int openings);
+      $display("epoch openings checked against the tree: %0d, least margin %0d cycles; orders held across a close at the cap: %0d",
+               openings_checked, opening_margin, held_at_cap);
+      if (openings_checked < openings)
+        error($sformatf("only %0d epoch openings checked against the tree", openings_checked));
+      if (held_at_cap == 0) error("no order held across a close at the cap of 32");
+    endfunction
+
+    // table accesses on entries that orders do not use, from the write channel alone
+    task table_round();
+      int        account = random_range(64, 127);
+      table_t    target = chance(70) ? TABLE_STATE : TABLE_LIMITS;
+      bit [63:0] word = target == TABLE_STATE ? state_word(random_range(-100, 100), 400000, 10, 0) :
+                                                limits_word(1000, 50000, 4, 8, 1);
+      table_write(target, account, word);
+      repeat (12) begin
+        if (chance(75)) reg_write(REG_TBL_CMD, {25'd0, 3'b111, 3'd0, 1'b1});
+        else begin
+          reg_write(REG_TBL_CMD, 32'd0);
+          model.unchecked(last_table_read);
+        end
+      end
+    endtask
+
+    task table_traffic();
+      while (table_traffic_on) table_round();
+      table_traffic_done = 1;
+    endtask
+
+    // An egress stall of L cycles at cycle 100 of a saturated epoch S leaves a
+    // lag of L - 3. Epochs capped at 30 drain it, 16 slots a window or 8 under
+    // continuous table traffic, and then the caps are 32 again.
+    task stall_drain(bit tables, int length);
+      bit [23:0] stall_epoch;
+      bit [31:0] value;
+      int        lag[7];
+      int        expected = length > 3 ? length - 3 : 0;
+      int        capped = tables ? (expected + 7) / 8 : (expected + 15) / 16;
+      int        base;
+      int        seen = 0;
+      bit [23:0] full;
+
+      // from a stream that keeps to the schedule of an undisturbed start
+      drain();
+      set_traffic(100, 0, 63, 12, 0, 31);
+      repeat (4) wait_epoch_start();
+      base = latency_of[epoch_now() - 24'd2];
+      stall_epoch = epoch_now();
+      if (tables) begin
+        table_traffic_on = 1;
+        table_traffic_done = 0;
+        fork
+          table_traffic();
+        join_none
+      end
+      latency_limit = 0;
+      wait_offset(100);
+      stall_from = cycle + 1;
+      stall_until = cycle + 1 + length;
+      wait_offset(160);
+      check_admission(value);
+      lag[0] = admission_lag;
+      for (int k = 1; k < 7; k++) begin
+        wait_offset(100);
+        check_admission(value);
+        lag[k] = admission_lag;
+      end
+      table_traffic_on = 0;
+      while (tables && !table_traffic_done) @(posedge clk);
+      wait_epoch_start();
+      full = epoch_now() + 24'd1;
+      rate_from = full;
+      rate_epochs = 2;
+      rate_first = -1;
+      rate_result = -1;
+      repeat (4) wait_epoch_start();
+      wait_offset(20);
+
+      $display("%0d-cycle stall at cycle 100 of epoch S%s: LAG %0d after it, %0d %0d %0d %0d %0d %0d at cycle 100 of S+1 to S+6; caps of S to S+9%s; close to first decision of S-1 to S+9%s; rate after %0d",
+               length, tables ? " under table traffic" : "", lag[0], lag[1], lag[2], lag[3], lag[4], lag[5], lag[6],
+               caps_text(stall_epoch, 10), latency_text(stall_epoch - 24'd1, 11), rate_result);
+      // Accesses granted free slots lower the lag, so under table traffic it is at most L - 3.
+      if (tables ? lag[0] > expected || lag[0] < expected - 8 : lag[0] != expected)
+        error($sformatf("a %0d-cycle stall left LAG %0d; the specification gives %0d", length, lag[0], expected));
+      for (int k = 1; k <= 8; k++) if (cap_of(stall_epoch + 24'(k)) == PORT_CAP_LOW) seen++;
+      if (cap_of(stall_epoch) != PORT_CAP) error($sformatf("epoch S of a stall capped at %0d", cap_of(stall_epoch)));
+      if (!tables) begin
+        // ceil((L - 3) / 16) epochs at 30 right after the stall, then 32
+        for (int k = 1; k <= 9; k++) begin
+          int wanted = k <= capped ? PORT_CAP_LOW : PORT_CAP;
+          if (cap_of(stall_epoch + 24'(k)) != wanted)
+            error($sformatf("a %0d-cycle stall: epoch S+%0d capped at %0d, not %0d; caps of S+1 to S+9%s", length, k,
+                            cap_of(stall_epoch + 24'(k)), wanted, caps_text(stall_epoch + 24'd1, 9)));
+        end
+        // each window of an epoch at 30 drains its 16 free slots
+        for (int k = 1; k < 6; k++) begin
+          int free = EPOCH_SLOTS - epoch_orders[stall_epoch + 24'(k - 1)];
+          int wanted = lag[k] - free;
+          if (wanted < 0) wanted = 0;
+          if (lag[k + 1] != wanted)
+            error($sformatf("LAG %0d at S+%0d and %0d at S+%0d, across a window with %0d free slots", lag[k], k,
+                            lag[k + 1], k + 1, free));
+        end
+      end
+      else if (seen > capped)
+        error($sformatf("a %0d-cycle stall under table traffic: %0d epochs at 30, the specification gives %0d", length,
+                        seen, capped));
+      // the lag is gone after the capped epochs' windows
+      if (capped + 2 < 7 && lag[capped + 2] != 0)
+        error($sformatf("LAG %0d after %0d capped epochs", lag[capped + 2], capped));
+      for (int k = capped + 2; k < 7; k++) if (lag[k] != 0) error($sformatf("LAG %0d at S+%0d after the drain", lag[k], k));
+      if (length == 20 && !tables && latency_text(stall_epoch, 5) != " 32 32 16 12 12")
+        error($sformatf("first decisions of S to S+4 after a 20-cycle stall came%s cycles after their closes, the specification gives 32 32 16 12",
+                        latency_text(stall_epoch, 5)));
+      // then the full rate
+      for (int k = 0; k < 2; k++) begin
+        bit [23:0] e = full + 24'(k);
+        if (cap_of(e) != PORT_CAP || epoch_orders[e] != PORTS * PORT_CAP)
+          error($sformatf("epoch 0x%0h after the drain: cap %0d, %0d orders", e, cap_of(e), epoch_orders[e]));
+        // A stall of up to 3 cycles, or a table slot in a cycle where the held root
+        // could have gone on, moves the first decisions later, to at most cycle 15.
+        if ((expected == 0 || tables) ? latency_of[e] > 15 : latency_of[e] != base)
+          error($sformatf("first decision of epoch 0x%0h %0d cycles after its close, %0d before the stall", e,
+                          latency_of[e], base));
+      end
+      if (rate_result < 1000) error($sformatf("%0d decisions per 1000 cycles after the drain", rate_result));
+      latency_limit = LATENCY_LIMIT;
+    endtask
+
+    // Full load with table accesses back to back, then short egress stalls with and without table traffic
     task test_slots();
-      longint done_before;
-      longint deadline;
-      longint stall_cycle;
-      int     baseline = 0;
-      int     first;
-      int     epochs = 8;
+      longint    idle;
+      longint    done_before;
+      longint    deadline;
+      bit [23:0] first;
+      bit [23:0] last;
+      int        epochs = 8;
+      int        served;
+      int        low = 0;
+      int        pairs = 0;
+      int        paired = 0;
 
       power_up();
       init_tables(0, 63, 0, 31);
       init_tables(64, 127, 32, 63);
       enable_ports(1);
+      idle_access_length(idle);
       set_traffic(100, 0, 63, 12, 0, 31);
       wait_epoch_start();
       wait_epoch_start();
       latency_from = cycle;
       latency_limit = LATENCY_LIMIT;
 
-      // table accesses as fast as the slave takes them, on entries that orders do not use
+      // table accesses as fast as the slave takes them: one always waits, the
+      // caps go 31, 32, 31, 32, and every second window serves 8
       axi_delay_max = 0;
+      wait_offset(10);
+      first = epoch_now();
       done_before = model.tally.table_done;
+      table_wait_max = 0;
       deadline = cycle + epochs * 256;
+      table_answers.delete();
+      table_write(TABLE_STATE, 64, state_word(5, 400000, 10, 0));
       while (cycle < deadline) begin
-        int account = random_range(64, 127);
-        table_t target = chance(70) ? TABLE_STATE : TABLE_LIMITS;
-        bit [63:0] word = target == TABLE_STATE ? state_word(random_range(-100, 100), 400000, 10, 0) :
-                                                  limits_word(1000, 50000, 4, 8, 1);
-        table_write(target, account, word);
-        repeat (12) begin
+        reg_write(REG_TBL_INDEX, index_word(chance(70) ? TABLE_STATE : TABLE_LIMITS, random_range(64, 127)));
+        repeat (8) begin
           if (chance(75)) reg_write(REG_TBL_CMD, {25'd0, 3'b111, 3'd0, 1'b1});
           else begin
             reg_write(REG_TBL_CMD, 32'd0);
             model.unchecked(last_table_read);
           end
         end
-        table_check(target, account);
       end
-      $display("table accesses: %0d in %0d epochs", model.tally.table_done - done_before, epochs);
-      if (model.tally.table_done - done_before < 8 * (epochs - 1))
-        error($sformatf("only %0d table accesses in %0d epochs; the run needs eight an epoch",
-                        model.tally.table_done - done_before, epochs));
-
-      // short stall, then the lag must drain
+      last = epoch_now();
+      served = int'(model.tally.table_done - done_before);
       axi_delay_max = 3;
+      for (int a = 64; a < 72; a++) table_check(TABLE_STATE, a);
       repeat (2) wait_epoch_start();
-      foreach (latency_log[i]) if (i >= latency_log.size() - 2 && latency_log[i] > baseline) baseline = latency_log[i];
+      $display("table accesses back to back: %0d in %0d epochs, longest wait %0d cycles (idle %0d), caps%s",
+               served, epochs, table_wait_max, idle, caps_text(first, int'(last - first) + 2));
+      if (table_wait_max > idle + ACCESS_WAIT_MAX)
+        error($sformatf("a table access waited %0d cycles at saturation, %0d on the idle engine", table_wait_max, idle));
+      for (bit [23:0] e = first + 24'd1; e != last + 24'd1; e++) begin
+        int cap = cap_of(e);
+        int cap_before = cap_of(e - 24'd1);
+        if (cap == PORT_CAP - 1) low++;
+        if (cap != PORT_CAP && cap != PORT_CAP - 1) error($sformatf("epoch 0x%0h capped at %0d under table traffic", e, cap));
+        else if (cap == cap_before) error($sformatf("epochs 0x%0h and 0x%0h both capped at %0d under table traffic back to back",
+                                                    e - 24'd1, e, cap));
+      end
+      if (low == 0) error("no epoch capped at 31 under table traffic");
+      // A window capped at 31 serves its 8 free slots and the full one after it
+      // none, 4 an epoch on average.
+      for (bit [23:0] e = first + 24'd1; e != last - 24'd2; e++) begin
+        longint from = close_cycle[e] + WINDOW_START;
+        int     count = 0;
+        if (cap_of(e) != PORT_CAP - 1) continue;
+        foreach (table_answers[i]) if (table_answers[i] > from && table_answers[i] <= from + 2 * EPOCH_SLOTS) count++;
+        pairs++;
+        paired += count;
+        if (count != EPOCH_SLOTS - epoch_orders[e])
+          error($sformatf("the windows of epochs 0x%0h and 0x%0h, with %0d and %0d free slots, served %0d table accesses back to back",
+                          e, e + 24'd1, EPOCH_SLOTS - epoch_orders[e], EPOCH_SLOTS - epoch_orders[e + 24'd1], count));
+      end
+      $display("windows of two epochs from one capped at 31: %0d, serving %0d table accesses", pairs, paired);
+      if (pairs < 3 || paired != 4 * 2 * pairs)
+        error($sformatf("%0d table accesses in %0d epochs back to back, not 4 an epoch", paired, 2 * pairs));
+
+      // short stalls, then the lag must drain
+      stall_drain(0, 20);
+      stall_drain(0, 40);
+      stall_drain(0, 3);
+      stall_drain(1, 30);
+      stall_drain(1, 20);
+      drain();
+      check_counters();
+      saturated_run(8);
+    endtask
+
+    // Admission at saturation: single table accesses and the epoch each caps, a
+    // table access during a long egress stall, and ADMISSION against the ports
+    task test_admission();
+      longint    idle;
+      bit [31:0] value;
+      int        offsets[5] = '{0, 100, 236, 251, 246};
+      longint    orders_before;
+      longint    stall_end;
+      int        base;
+
+      power_up();
+      init_tables(0, 63, 0, 31);
+      for (int a = 64; a < 72; a++) table_write(TABLE_STATE, a, state_word(a, 1000 + a, 7, 0));
+      enable_ports(1);
+      check_admission(value);
+      if (value != 32'h20) error($sformatf("ADMISSION reads 0x%08h on the idle engine", value));
+      idle_access_length(idle);
+      set_traffic(100, 0, 63, 12, 0, 31);
+      repeat (3) wait_epoch_start();
+      latency_from = cycle;
+      latency_limit = LATENCY_LIMIT;
+      wait_offset(60);
+      check_admission(value);
+      if (value != 32'h20) error($sformatf("ADMISSION reads 0x%08h at saturation", value));
+      base = latency_of[epoch_now() - 24'd2];
+
+      // one table access at cycle X of epoch n: it waits for the first window
+      // with a free slot, which the cap of n+1 (X before 250) or n+2 gives
+      foreach (offsets[i]) begin
+        bit [23:0] epoch;
+        bit [23:0] capped;
+        longint    slot;
+        int        at;
+        bit [31:0] handshake;
+
+        repeat (2) wait_epoch_start();
+        axi_delay_max = 0;
+        table_registers(TABLE_STATE, 64 + i, state_word(100 + i, 5000, 9, 0), 1);
+        wait_offset((offsets[i] + 255) % 256);
+        reg_write(REG_TBL_CMD, {25'd0, 3'b111, 3'd0, 1'b1});
+        axi_delay_max = 3;
+        handshake = time_base - 32'(cycle - write_data_cycle);
+        epoch = handshake[31:8];
+        at = int'(handshake[7:0]);
+        capped = epoch + ((at < 240) ? 24'd1 : 24'd2);
+        rate_from = capped + 24'd1;
+        rate_epochs = 3;
+        rate_first = -1;
+        rate_result = -1;
+        while (epoch_now() != capped + 24'd5) wait_epoch_start();
+        wait_offset(20);
+        if (at >= 240 && at <= 253 && cap_of(epoch + 24'd1) == PORT_CAP - 1) capped = epoch + 24'd1;
+        slot = close_cycle[capped] + WINDOW_START;
+        $display("table access at cycle %0d of epoch n: %0d cycles from W to B (idle %0d), caps of n to n+4%s, answer %0d cycles after the window of n+%0d started, rate after %0d",
+                 at, table_wait_last, idle, caps_text(epoch, 5), write_valid_cycle - slot, capped - epoch, rate_result);
+        if (table_wait_last > idle + ACCESS_WAIT_MAX)
+          error($sformatf("a table access at saturation waited %0d cycles, %0d on the idle engine", table_wait_last, idle));
+        for (int k = 0; k < 5; k++) begin
+          bit [23:0] e = epoch + 24'(k);
+          int        wanted = (e == capped) ? PORT_CAP - 1 : PORT_CAP;
+          if (cap_of(e) != wanted || epoch_orders[e] != PORTS * wanted)
+            error($sformatf("one table access at cycle %0d of epoch n: epoch n+%0d capped at %0d with %0d orders, not %0d",
+                            at, k, cap_of(e), epoch_orders[e], wanted));
+        end
+        if (write_valid_cycle < slot || write_valid_cycle > slot + idle + 2)
+          error($sformatf("table access answered %0d cycles after the window of epoch n+%0d started, idle it takes %0d",
+                          write_valid_cycle - slot, capped - epoch, idle));
+        if (rate_result < 1000) error($sformatf("%0d decisions per 1000 cycles after one table access", rate_result));
+        for (int k = 1; k < 4; k++)
+          if (latency_of[capped + 24'(k)] != base)
+            error($sformatf("first decision %0d cycles after the close, %0d before the table access", latency_of[capped + 24'(k)], base));
+        table_check(TABLE_STATE, 64 + i);
+      end
+
+      // The cap decision at cycle 251 with the egress held across it. Epoch A has
+      // 230 orders, so its window's free slots start at cycle 245 of A+1, and a
+      // stall from cycle 221 leaves a lag of 21 there. The decision takes that lag
+      // after cycle 249 against the 21 free cycles from 250 to 270, so the need
+      // just fits the reserve and the cap of A+2 stays 32.
+      begin
+        bit [23:0] epoch;
+        wait_offset(250);
+        traffic[6].enabled = 0;
+        traffic[7].enabled = 0;
+        wait_offset(10);
+        epoch = epoch_now();
+        for (int k = 0; k < 18; k++) begin
+          descriptor_t d = make_order(6);
+          offer_now(6, d.account, d.instrument, d.side, d.quantity, d.price);
+          d = make_order(7);
+          offer_now(7, d.account, d.instrument, d.side, d.quantity, d.price);
+        end
+        wait_epoch_start();
+        latency_limit = 0;
+        wait_offset(220);
+        stall_from = cycle + 1;
+        stall_until = cycle + 37;
+        traffic[6].enabled = 1;
+        traffic[7].enabled = 1;
+        wait_offset(240);
+        check_admission(value);
+        repeat (4) wait_epoch_start();
+        $display("epoch A with %0d orders and a stall from cycle 221 to 256 of A+1: LAG %0d at cycle 240, caps of A to A+3%s, the rule at cycle 251 gives%s for A+2",
+                 epoch_orders[epoch], admission_lag, caps_text(epoch, 4), caps_named(cap_set(epoch + 24'd2)));
+        if (epoch_orders[epoch] != 230 || admission_lag != 21)
+          error($sformatf("the decision case did not form: %0d orders in A, LAG %0d", epoch_orders[epoch], admission_lag));
+        else if (cap_set(epoch + 24'd2) != 3'b100 || cap_of(epoch + 24'd2) != PORT_CAP)
+          error($sformatf("a lag of 21 with 21 free cycles from 250 to 270 capped the next epoch at %0d (rule%s), not 32",
+                          cap_of(epoch + 24'd2), caps_named(cap_set(epoch + 24'd2))));
+        drain();
+        latency_limit = LATENCY_LIMIT;
+        set_traffic(100, 0, 63, 12, 0, 31);
+        repeat (3) wait_epoch_start();
+      end
+
+      // a long egress stall: the tree fills and ready stays low, and table
+      // accesses are granted at once, while the engine is otherwise idle
       wait_offset(100);
       latency_limit = 0;
       stall_from = cycle + 1;
-      stall_until = cycle + 13;
-      stall_cycle = cycle;
-      first = latency_log.size();
-      repeat (5) wait_epoch_start();
-      wait_offset(40);
-      for (int i = first; i < latency_log.size(); i++) begin
-        if (latency_log[i] > baseline + 12) error($sformatf("lag of %0d cycles after a 12-cycle stall", latency_log[i]));
-        if (i >= first + 2 && latency_log[i] > baseline)
-          error($sformatf("lag not drained %0d epochs after the stall: %0d cycles, %0d before it", i - first,
-                          latency_log[i], baseline));
-      end
+      stall_until = cycle + 3001;
+      stall_end = stall_until;
+      wait_cycles(700);
+      orders_before = model.tally.orders;
+      check_admission(value);
+      axi_delay_max = 0;
+      table_write(TABLE_STATE, 70, state_word(-70, 7000, 3, 0));
+      if (table_wait_last > idle + 4) error($sformatf("table write during a long stall waited %0d cycles, idle %0d", table_wait_last, idle));
+      if (write_valid_cycle > stall_end - 2000) error("table write during a long stall answered near its end");
+      $display("table write during a 3000-cycle stall: %0d cycles from W to B (idle %0d), answered %0d cycles before the stall ends",
+               table_wait_last, idle, stall_end - write_valid_cycle);
+      table_check(TABLE_STATE, 70);
+      if (table_wait_last > idle + 4) error($sformatf("table read during a long stall waited %0d cycles, idle %0d", table_wait_last, idle));
+      table_check(TABLE_LIMITS, 3);
+      axi_delay_max = 3;
+      wait_offset(100);
+      check_admission(value);
+      $display("ADMISSION during the stall: CAP %0d, LAG %0d", admission_cap, admission_lag);
+      if (admission_cap != PORT_CAP_LOW || admission_lag <= 2 * 8)
+        error($sformatf("ADMISSION during a long stall: CAP %0d, LAG %0d", admission_cap, admission_lag));
+      wait_cycle(stall_end - 50);
+      if (model.tally.orders != orders_before)
+        error($sformatf("%0d orders accepted while the tree was full", model.tally.orders - orders_before));
+      stop_traffic();
+      wait_cycle(stall_end);
+      drain();
       latency_limit = LATENCY_LIMIT;
+
+      // the full rate again
+      check_counters();
+      set_traffic(100, 0, 63, 12, 0, 31);
       repeat (2) wait_epoch_start();
+      rate_from = epoch_now() + 24'd1;
+      rate_epochs = 3;
+      rate_first = -1;
+      rate_result = -1;
+      repeat (5) wait_epoch_start();
+      wait_offset(20);
+      if (rate_result < 1000) error($sformatf("%0d decisions per 1000 cycles after the long stall", rate_result));
+      $display("after the long stall: caps%s, rate %0d", caps_text(rate_from - 24'd1, 4), rate_result);
       drain();
       check_counters();
+      saturated_run(12);
     endtask
 
     // Orders held across closes by the port cap, by backpressure and by ENABLE
@@ -1583,6 +2307,7 @@ module rseq_tb;
       bit [23:0] epoch;
       int        scripted;
       int        held_before;
+      int        at_cap_before;
       int        at_close_before;
       bit        seen;
 
@@ -1618,6 +2343,7 @@ module rseq_tb;
       stall_from = cycle_at(at_time(epoch, 100));
       stall_until = stall_from + 80;
       held_before = held_by_stamp;
+      at_cap_before = held_at_cap;
       wait_time(at_time(epoch + 2, 0));
       seen = 0;
       foreach (accepted_log[i]) begin
@@ -1630,6 +2356,7 @@ module rseq_tb;
       end
       if (!seen || held_by_stamp == held_before)
         error("no order stamped in epoch N waited past its own stamp into epoch N+1");
+      if (held_at_cap == at_cap_before) error("port 2 did not take 32 orders in epoch N and its next one in N+1");
       drain();
 
       // stamped 255 and offered in cycle 0 of the next epoch
@@ -1965,12 +2692,15 @@ module rseq_tb;
       table_check(TABLE_PRICE, 21);
 
       // back-to-back orders on a few accounts, with writes landing among them
+      // Seven saturated ports leave free slots in every window, so each write
+      // takes one at once, among the orders of the epoch being decided.
       set_traffic(100, 0, 3, 8, 0, 3);
       for (int p = 0; p < PORTS; p++) traffic[p].malformed_percent = 2;
+      traffic[7].enabled = 0;
       // Each state write leaves no tokens for the rest of the epoch being decided, so the
-      // decisions show where it landed.
+      // decisions show where it landed. Its decisions end near cycle 236 of the next epoch.
       repeat (4) begin
-        wait_offset(200);
+        wait_offset(130);
         table_write(TABLE_STATE, random_range(0, 3), state_word(random_range(-100, 100), 24'h7FFFFF, 0,
                                                                 int'(epoch_now()) - 1));
         table_write(TABLE_LIMITS, random_range(0, 3), limits_word(random_range(200, 1500), 20000, 8, 30, 1));
@@ -2012,6 +2742,72 @@ module rseq_tb;
       restore_tables(0, accounts - 1, 0, 7);
       restore_tables(100, 103, 0, 0);
       enable_ports(1);
+    endtask
+
+    // A core reset at cycle 20 of epoch E-1, after its window has started, then
+    // saturated traffic and one table access whose W handshake steps across the
+    // close of E-1. No window runs until cycle 15 of E, so while the root issues
+    // the orders of E-1 the access must wait for that window, and the burst of
+    // E-1 keeps its first 24 cycles without a gap. An access that reaches the
+    // engine in the cycle before the first order holds that order back one cycle
+    // and leaves the lag at 0 and the next two caps at 32.
+    task first_window_after_reset();
+      bit [31:0] value;
+      bit [31:0] handshake;
+      int        latency[$];
+      int        delayed = 0;
+      int        waited = 0;
+
+      drain();
+      ready_mode = READY_HIGH;
+      for (int step = 0; step < 10; step++) begin
+        bit [23:0] epoch;
+        longint    close;
+        longint    window_grant;
+        int        at;
+
+        wait_offset(19);
+        core_reset_pulse(8);
+        epoch = epoch_now();
+        if (time_base[7:0] > 8'd100) error("core reset of the first-window case ended late in its epoch");
+        enable_ports(1);
+        set_traffic(100, 0, 7, 6, 0, 7);
+        table_registers(TABLE_STATE, 100, state_word(step, 2000, 5, 0), 1);
+        axi_delay_max = 0;
+        wait_offset(244 + 2 * step);
+        reg_write(REG_TBL_CMD, {25'd0, 3'b111, 3'd0, 1'b1});
+        axi_delay_max = 3;
+        handshake = time_base - 32'(cycle - write_data_cycle);
+        at = handshake[31:8] == epoch ? int'(handshake[7:0]) - 256 : int'(handshake[7:0]);
+        wait_offset(60);
+        check_admission(value);
+        repeat (3) wait_epoch_start();
+        wait_offset(20);
+        stop_traffic();
+
+        close = close_cycle[epoch];
+        window_grant = close + WINDOW_START + 1 + 8;
+        latency.push_back(latency_of[epoch]);
+        $display("core reset, W of TBL_CMD at cycle %0d of E: answered at %0d, first decision of E-1 at %0d, first gap at %0d, LAG %0d, caps of E-1 to E+2%s",
+                 at, write_valid_cycle - close, latency_of[epoch],
+                 first_gap.exists(epoch) ? first_gap[epoch] - close : -1, admission_lag, caps_text(epoch, 4));
+        if (epoch_orders[epoch] != PORTS * PORT_CAP)
+          error($sformatf("first epoch after a core reset took %0d orders", epoch_orders[epoch]));
+        if (first_gap.exists(epoch) && first_gap[epoch] < window_grant)
+          error($sformatf("a table access took a slot at egress cycle %0d after a core reset, before the first window (from cycle %0d)",
+                          first_gap[epoch] - close, window_grant - close));
+        if (write_valid_cycle > close + WINDOW_START) waited++;
+        if (latency_of[epoch] > latency[0] && latency_of[epoch] > 12) begin
+          delayed++;
+          if (admission_lag != 0 || cap_of(epoch + 24'd2) != PORT_CAP || cap_of(epoch + 24'd3) != PORT_CAP)
+            error($sformatf("an access on the empty root before the first order left LAG %0d and caps%s",
+                            admission_lag, caps_text(epoch + 24'd2, 2)));
+        end
+        drain();
+      end
+      $display("first window after a core reset: %0d accesses waited for it, %0d held the first order back, latencies %p",
+               waited, delayed, latency);
+      if (waited == 0) error("no table access waited for the first window after a core reset");
     endtask
 
     // Core reset alone in every cycle of an access, under traffic
@@ -2066,6 +2862,8 @@ module rseq_tb;
           wait_cycles(random_range(100, 300));
         end
       end
+
+      first_window_after_reset();
 
       // core reset with nothing on the AXI port, and a long one
       core_reset_pulse(8);
@@ -2143,25 +2941,27 @@ module rseq_tb;
       end
 
       // a table access waiting for a slot when the AXI reset comes must not answer the next one
+      // At saturation the running window is full, so an access waits for the first capped one.
       drain();
+      ready_mode = READY_HIGH;
+      set_traffic(100, 0, 15, 6, 0, 7);
+      repeat (3) wait_epoch_start();
       axi_delay_max = 0;
       table_registers(TABLE_STATE, 102, 64'd0, 0);
-      wait_epoch_start();
+      wait_offset(20);
       epoch = epoch_now();
-      repeat (8) begin
-        reg_write(REG_TBL_CMD, 32'd0);
-        model.unchecked(last_table_read);
-      end
       request_write(REG_TBL_CMD, 32'd0, 4'hF);
       while (!write_issued || write_go) @(posedge aclk);
       repeat (16) @(posedge aclk);
-      if (epoch_now() != epoch) error("eight table accesses did not fit in one epoch, so none waited for a slot");
-      else if (write_done) error("a ninth table access in one epoch was served in that epoch");
+      if (cap_of(epoch - 24'd1) != PORT_CAP || epoch_orders[epoch - 24'd1] != PORTS * PORT_CAP)
+        error("the running window was not full, so the table access did not wait for a slot");
+      else if (write_done) error("a table access at saturation was served in a full window");
       axi_reset_pulse(4);
       table_read(TABLE_STATE, 103, word);
       if (word != state_word(103, 1103, 7, 103)) error($sformatf("read of account 103 after the AXI reset gave 0x%016h", word));
       table_check(TABLE_STATE, 102);
       axi_delay_max = 3;
+      ready_mode = READY_RANDOM;
 
       // both resets together, from mid-traffic
       set_traffic(60, 0, 15, 6, 0, 7);
@@ -2393,6 +3193,7 @@ module rseq_tb;
       reg_expect(REG_REJECTS, 0, "REJECTS after reset");
       reg_expect(REG_TABLE_ACCESSES, 0, "TABLE_ACCESSES after reset");
       reg_expect(REG_EGRESS_STALLS, 0, "EGRESS_STALLS after reset");
+      reg_expect(REG_ADMISSION, 32'h20, "ADMISSION after reset");
       reg_expect(REG_TBL_RDATA_LO, 0, "TBL_RDATA_LO after reset");
       reg_expect(REG_TBL_RDATA_HI, 0, "TBL_RDATA_HI after reset");
       reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after reset");
@@ -2435,6 +3236,7 @@ module rseq_tb;
       axi_write(REG_TBL_RDATA_LO, 32'h55, 4'hF, EXPECT_ANY, response, lost);
       axi_write(REG_BIST_STATUS, 32'hF, 4'hF, EXPECT_ANY, response, lost);
       axi_write(REG_BIST_FAIL, 32'hF, 4'hF, EXPECT_ANY, response, lost);
+      axi_write(REG_ADMISSION, 32'hFFFF_FFFF, 4'hF, EXPECT_ANY, response, lost);
       axi_read(REG_TBL_CMD, EXPECT_ANY, data, response, lost);
       axi_read(REG_BIST_CTRL, EXPECT_ANY, data, response, lost);
       reg_expect(REG_ID, ID_VALUE, "ID after a write");
@@ -2443,6 +3245,7 @@ module rseq_tb;
       reg_expect(REG_TBL_RDATA_LO, 0, "TBL_RDATA_LO after a write");
       reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after a write");
       reg_expect(REG_BIST_FAIL, 0, "BIST_FAIL after a write");
+      reg_expect(REG_ADMISSION, 32'h20, "ADMISSION after a write");
       reg_expect(REG_TABLE_ACCESSES, 0, "TABLE_ACCESSES after reads of TBL_CMD");
 
       // commands act only with WSTRB[0]
@@ -2529,19 +3332,32 @@ module rseq_tb;
       deadline = cycle + 24 * 256;
       while (cycle < deadline) begin
         int account = random_range(0, 47);
+        // Writes wait up to two epochs at saturation and land among the decisions
+        // still due, so a new access waits until the open ones have shown where they landed.
+        if (model.hypotheses.size() > 4) begin
+          wait_cycles(50);
+          continue;
+        end
         case (random_range(0, 9))
           // The write empties the tokens for the epoch being decided, so the decisions
-          // after it show where it landed. It goes early in an epoch with slots to spare.
+          // after it show where it landed. It goes early in the decisions of an epoch,
+          // which backpressure can leave epochs behind, a few an epoch.
           0, 1: begin
+            order_t next;
+            int     left = 0;
             if (epoch_now() != busy_epoch) begin
               busy_epoch = epoch_now();
               issued_before = model.tally.table_issued;
             end
-            if (time_base[7:0] > 8'd150 || model.tally.table_issued - issued_before > 4) begin
-              wait_offset(5);
+            if (!model.next_order(next)) next.epoch = epoch_now() - 24'd1;
+            else foreach (model.closed_orders[i]) if (model.closed_orders[i].epoch == next.epoch) left++;
+            if ((left > 0 && left < 120) || model.tally.table_issued - issued_before > 4) begin
+              wait_cycles(20);
               continue;
             end
-            table_write(TABLE_STATE, account, state_word(random_range(-500, 500), 24'h7FFFFF, 0, int'(epoch_now()) - 1),
+            // on a disabled account every order is rejected first, and the write would not show
+            if (!model.enabled_everywhere(account)) continue;
+            table_write(TABLE_STATE, account, state_word(random_range(-500, 500), 24'h7FFFFF, 0, int'(next.epoch[7:0])),
                         3'b100 | 3'(random_range(0, 3)));
           end
           2: table_write(TABLE_LIMITS, account, limits_word(random_range(200, 1500), random_range(1000, 100000),
