@@ -100,6 +100,8 @@ export POST_CTS_TCL = flow/scripts/cts_repair.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 
 # Detailed route
+export PRE_DETAIL_ROUTE_TCL = flow/scripts/route_prepare.tcl
+export ROUTE_SLEW_MARGIN = 20
 
 # Final
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_prepare.tcl

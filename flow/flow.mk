@@ -21,6 +21,7 @@ FLOW_RTL = $(sort $(wildcard rtl/*.sv))
 FLOW_FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan.tcl scan_replace.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl)
 FLOW_PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl scan_regions.py supply_connect.tcl)
 FLOW_CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl)
+FLOW_ROUTE_SCRIPTS = flow/scripts/route_prepare.tcl
 FLOW_ECO_SCRIPTS = $(addprefix flow/scripts/,eco_hold_find.tcl eco_hold.tcl)
 FLOW_FINAL_SCRIPTS = $(addprefix flow/scripts/,final_prepare.tcl final_timing.tcl)
 FLOW_CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
@@ -50,7 +51,7 @@ $(FLOW_STAMPS)/cts.inputs: $(FLOW_STAMPS)/repair.done FORCE
 	$(call flow_stamp,cat $(FLOW_STAMPS)/place.inputs $(FLOW_CTS_SCRIPTS); $(call FLOW_CONFIG_BEFORE,Detailed route))
 
 $(FLOW_STAMPS)/route.inputs: $(FLOW_STAMPS)/grt.done FORCE
-	$(call flow_stamp,cat $(FLOW_STAMPS)/cts.inputs; $(call FLOW_CONFIG_BEFORE,Final))
+	$(call flow_stamp,cat $(FLOW_STAMPS)/cts.inputs $(FLOW_ROUTE_SCRIPTS); $(call FLOW_CONFIG_BEFORE,Final))
 
 $(FLOW_STAMPS)/eco.inputs: $(FLOW_STAMPS)/route.done FORCE
 	$(call flow_stamp,cat $(FLOW_STAMPS)/route.inputs $(FLOW_ECO_SCRIPTS) flow/config.mk)
