@@ -1,7 +1,7 @@
 Jambi-RSEQ integration notes
 ============================
 
-Jambi-RSEQ is delivered as one hardened block of 148.2 x 164.2 um. Chip
+Jambi-RSEQ is delivered as one hardened block of 149.04 x 164.16 um. Chip
 integration receives its GDS, a LEF abstract, Liberty timing views at the
 slow, typical and fast corners, the final netlist, its SPEF, the SDC of each
 mode and the scan chain description. This page gives what the chip must
@@ -308,8 +308,9 @@ Open items
   block flat with its netlist and SPEF at the fast corner.
 - Nothing at a higher level has read the hand-off views yet.
 
-Figures of the released block, to be filled in by the integrating engineer
-from the release run:
+Figures of the signed-off block (flow of commit 28d0f9f, RTL of commit
+da2015a, sign-off run of the run record "Admission at 32 orders an epoch").
+Release 1.0 will name its own commit and run.
 
 .. list-table::
    :header-rows: 1
@@ -317,17 +318,15 @@ from the release run:
 
    * - figure
      - value
-   * - release commit
-     -
    * - setup WNS at SS, ``func`` and ``mbist``
-     -
+     - +20.6 ps
    * - hold WNS at FF, every mode
-     -
+     - +3.50 ps
    * - static IR drop from the bumps, VDD and VSS
-     -
+     - 1.72% and 1.72%
    * - mean insertion delay of ``core_clk``, slow and fast
-     -
+     - 321.9 ps and 191.8 ps
    * - mean insertion delay of ``axi_clk``, slow and fast
-     -
-   * - power at the workload
-     -
+     - 331.1 ps and 193.6 ps
+   * - power at the workload (estimate)
+     - 102.4 mW

@@ -1051,7 +1051,8 @@ unchanged.
 RTL freeze
 ----------
 
-The RTL was frozen after the first whole sign-off pass. The frozen RTL is
-that of commit e79faf4, and ``rtl/`` has not changed since. A later RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit.
+The RTL was first frozen after the first whole sign-off pass, at commit
+e79faf4. The admission change that lets each port take 32 orders an epoch
+moved the freeze to commit da2015a, the RTL of the block that was built and
+signed off again after it. A later RTL change needs a reason from a report,
+a review or a failing test, named in its commit.

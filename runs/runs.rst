@@ -76,3 +76,21 @@ Runs
      - 0
      - 0
      - 8,218 um2 of cells, 57% utilization
+   * - admission at 32, first run (admission-32.rst)
+     - da2015a
+     - GDS, sign-off (electrical failed)
+     - +17.2
+     - 0
+     - +5.06
+     - 0
+     - 0
+     - 8,406 cells, 57.8% utilization
+   * - admission at 32, slew hook before routing (admission-32.rst)
+     - 28d0f9f
+     - GDS, SIGNOFF PASS
+     - +20.6
+     - 0
+     - +3.50
+     - 0
+     - 0
+     - 8,408 cells, 57.8% utilization
