@@ -1,10 +1,11 @@
 Jambi-RSEQ integration notes
 ============================
 
-Jambi-RSEQ is delivered as one hardened block of 149.04 x 164.16 um. Chip
-integration receives its GDS, a LEF abstract, Liberty timing views at the
-slow, typical and fast corners, the final netlist, its SPEF, the SDC of each
-mode and the scan chain description. This page gives what the chip must
+Jambi-RSEQ is delivered as one hardened block of 149.04 x 164.16 um; these
+notes describe release 1.0 (commit 69d9b75). Chip integration receives its
+GDS, a LEF abstract, Liberty timing views at the slow, typical and fast
+corners, the final netlist, its SPEF, the SDC of each mode and the scan
+chain description. This page gives what the chip must
 provide around the block and what it can rely on. Ports, registers and
 behaviour are defined in the interface specification (Jambi-RSEQ interface).
 
@@ -308,9 +309,9 @@ Open items
   block flat with its netlist and SPEF at the fast corner.
 - Nothing at a higher level has read the hand-off views yet.
 
-Figures of the signed-off block (flow of commit 28d0f9f, RTL of commit
-da2015a, sign-off run of the run record "Admission at 32 orders an epoch").
-Release 1.0 will name its own commit and run.
+Figures of release 1.0: commit 69d9b75 (RTL of commit da2015a, flow of
+commit 28d0f9f), from its release run on a clean checkout (run record
+"Release 1.0").
 
 .. list-table::
    :header-rows: 1

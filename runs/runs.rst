@@ -84,7 +84,7 @@ Runs
      - +5.06
      - 0
      - 0
-     - 8,406 cells, 57.8% utilization
+     - 8,406 um2 of cells, 57.8% utilization
    * - admission at 32, slew hook before routing (admission-32.rst)
      - 28d0f9f
      - GDS, SIGNOFF PASS
@@ -93,4 +93,13 @@ Runs
      - +3.50
      - 0
      - 0
-     - 8,408 cells, 57.8% utilization
+     - 8,408 um2 of cells, 57.8% utilization
+   * - release 1.0, clean checkout, ``make signoff`` and ``--release`` (release-1.0.rst)
+     - 69d9b75
+     - GDS, SIGNOFF PASS twice, hand-off set
+     - +20.6
+     - 0
+     - +3.50
+     - 0
+     - 0
+     - 8,408 um2 of cells, 57.8% utilization

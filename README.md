@@ -9,31 +9,35 @@ ASAP7 at 800 MHz with 17 SRAM macros, full scan and a memory BIST.
 
 ![routed block](runs/routed.png)
 
-The picture is the routed block of the passing sign-off run (run record
-"Admission at 32 orders an epoch" in `runs/`): epoch buffers and lanes
+The picture is the routed block of release 1.0, drawn from the working
+build, whose layout the release build reproduces (run records "Admission at
+32 orders an epoch" and "Release 1.0" in `runs/`): epoch buffers and lanes
 (blue) on the west, the merge tree (cyan), the account and limit banks in two
 facing columns around the engine (red), the price memory, the sequencer
 (pink) on the east and the registers (orange) to the south.
 
-**Status: signed off.** The block of commit 28d0f9f (flow, constraints and
-scripts; RTL frozen at da2015a) is routed to GDS at 1.25 ns, and the whole
-sign-off command reads SIGNOFF PASS on it with an empty pending list: 28
-checks pass, among them DRC, LVS, equivalence, gate simulation, coverage,
-mutants, crossings, clocks, electrical limits, static IR drop from the
-chip's bumps, the die-area goal, and setup and hold in every mode and
-corner. The project's own scripts (four-state run, scan shift through all 40
-chains, implementation targets with the macro read paths and the chain
-balance) pass on the same block. This run was made in the working build,
-stage by stage. A `make signoff` from a clean checkout of this flow and the
-`--release` run for release 1.0 were started but have not finished, so
-release 1.0 is not yet made.
+**Status: release 1.0, signed off.** Release 1.0 is commit 69d9b75 (RTL
+frozen at da2015a; flow, constraints and scripts of 28d0f9f). From a clean
+checkout of that commit and an empty build folder, `make signoff` built the
+block from synthesis to GDS at 1.25 ns, and both its sign-off step and the
+`--release` run read SIGNOFF PASS with an empty pending list: 29 checks
+pass, among them DRC, LVS, equivalence, gate simulation, coverage, mutants,
+crossings, clocks, electrical limits, static IR drop from the chip's bumps,
+the die-area goal, the recorded figures, and setup and hold in every mode
+and corner. The project's own scripts (four-state run, scan shift through
+all 40 chains, implementation targets with the macro read paths and the
+chain balance) pass on the same build, and `make handoff` wrote the hand-off
+set from it. The clean build's netlist, DEF and SPEF are the same as the
+working build's (run record "Release 1.0").
 
 ## Targets and results
 
-Figures are from the passing sign-off run (run record "Admission at 32
-orders an epoch" in `runs/`, flow of commit 28d0f9f, figures recorded in
-`runs/signoff.csv`) unless another run is named. SRAM timing and power rest
-on the kit's abstract, typical-only views, so those figures are estimates.
+Figures are from the release run of commit 69d9b75 (run record "Release
+1.0" in `runs/`); they equal those recorded in `runs/signoff.csv` from the
+working build of the same flow (run record "Admission at 32 orders an
+epoch"). Bench figures come from the sign-off command's bench runs. SRAM
+timing and power rest on the kit's abstract, typical-only views, so those
+figures are estimates.
 
 | target | specification | measured |
 |---|---|---|
@@ -79,17 +83,17 @@ Closed:
   `doc/scan_chains.rst`).
 - The whole sign-off (SIGNOFF PASS) and the project's own scripts, each
   with a bad-input case that must fail.
+- Release 1.0 (commit 69d9b75): the clean-checkout `make signoff` and the
+  `--release` run, both SIGNOFF PASS, and the hand-off set built from the
+  release build (run record "Release 1.0").
 - The hand-off views (`make handoff`): the LEF abstract, Liberty at the
   slow, typical and fast corners, each written in a session of its own, the
-  netlist, SPEF, GDS and the constraints of each mode. They rest on the
-  typical-only SRAM views, so their macro arcs are estimates. They have not
-  yet been written from this block, and nothing at a higher level has read
-  them.
+  netlist, SPEF, GDS, the constraints of each mode and the scan chain
+  description. They rest on the typical-only SRAM views, so their macro
+  arcs are estimates. Nothing at a higher level has read them.
 
 Open:
 
-- Release 1.0: the clean-checkout `make signoff`, the `--release` run and
-  `make handoff` on the release commit are not finished.
 - Hold at FF is +3.50 ps. No flat timing of a chip with this block has been
   run, so how much of that a chip-level analysis keeps is not known. The
   ECO stage's hold margin stays at 0 (run record "Sign-off with the new
