@@ -108,10 +108,14 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/final_prepare.tcl
 export POST_FINAL_REPORT_TCL = flow/scripts/final_timing.tcl
 
 # Hold ECO on the routed block
-# The ECO mends only endpoints that miss hold on the flow's extraction. With
-# a margin of 8 ps it put 11 delay cells into the routed block, and the
-# router then left 8 shorts, so the margin stays at 0 until that is solved.
+# The ECO mends endpoints under the margin on the flow's extraction, with both
+# corners loaded, where setup slack pays for a delay cell. At the fast corner,
+# sign-off's extraction had read 35 endpoints under 10 ps (the worst +3.50 ps,
+# on a scan-in hop) after the flow's hold repair at 15 ps on estimated
+# parasitics. A delay cell reroutes its whole net, and one round at this margin
+# left another load of such a net at +4.6 ps, so the ECO runs in rounds.
 # The platform bars the HB delay cells only through its *xp* pattern, and the
 # ECO names HB1 directly.
-export ECO_HOLD_MARGIN = 0
+export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_ROUNDS = 3
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_L

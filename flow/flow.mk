@@ -22,7 +22,8 @@ FLOW_FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan.tcl scan_replace.tc
 FLOW_PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl scan_regions.py supply_connect.tcl)
 FLOW_CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl)
 FLOW_ROUTE_SCRIPTS = flow/scripts/route_prepare.tcl
-FLOW_ECO_SCRIPTS = $(addprefix flow/scripts/,eco_hold_find.tcl eco_hold.tcl)
+FLOW_ECO_SCRIPTS = $(addprefix flow/scripts/,eco_rounds.sh eco_hold_find.tcl eco_hold.tcl)
+ECO_HOLD_ROUNDS = $(shell sed -n 's/^export ECO_HOLD_ROUNDS *= *//p' flow/config.mk)
 FLOW_FINAL_SCRIPTS = $(addprefix flow/scripts/,final_prepare.tcl final_timing.tcl)
 FLOW_CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
 
@@ -95,10 +96,9 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.inputs
 	touch $@
 
 # The hold ECO reads the filled, routed block and writes 5_route.odb, which
-# the stock flow would copy unchanged.
+# the stock flow would copy unchanged. It runs in rounds (eco_rounds.sh).
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.inputs
-	$(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_hold_find.tcl RUN_LOG_NAME_STEM=5_4_eco_find
-	$(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	flow/scripts/eco_rounds.sh $(FLOW_RESULTS) $(ECO_HOLD_ROUNDS) $(FLOW_MAKE)
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.inputs

@@ -2,7 +2,7 @@
 # The endpoints come from a session of their own, because extraction drops
 # the router's patches and the router then finds broken nets.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set delay_cell $::env(ECO_HOLD_CELL)
 unset_dont_use [get_lib_cells */$delay_cell]
@@ -49,7 +49,8 @@ if {[llength $pins]} {
     lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
     insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    lappend touched [$block findNet eco_hold_net_$index]
+    # The new net, whose name gets a number appended
+    lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
     incr index
   }
   # A delay cell that abuts a flop can leave the flop's pins without an

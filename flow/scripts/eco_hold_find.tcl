@@ -1,6 +1,8 @@
 # ECO on the routed block: hold endpoints and slew drivers to mend
+# ECO_INPUT is the filled, routed block in the first round and the block of
+# the round before in each later one.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # Extracted parasitics at each corner
