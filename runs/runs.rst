@@ -103,3 +103,12 @@ Runs
      - 0
      - 0
      - 8,408 um2 of cells, 57.8% utilization
+   * - hold ECO in rounds at a 10 ps margin (hold-eco.rst)
+     - 31a0722
+     - ECO, final, SIGNOFF PASS, own scripts
+     - +20.7
+     - 0
+     - +8.20 (FF +9.77)
+     - 0
+     - 0
+     - 8,410 um2 of cells, 57.8% utilization

@@ -30,19 +30,28 @@ chain balance) pass on the same build, and `make handoff` wrote the hand-off
 set from it. The clean build's netlist, DEF and SPEF are the same as the
 working build's (run record "Release 1.0").
 
+**After the release: hold ECO in rounds, signed off, not released.** The
+flow of commit 31a0722 runs the ECO stage on the routed block at a 10 ps hold
+margin, in rounds (37 delay cells in two rounds). In the working build that block reads SIGNOFF PASS (28 checks,
+figures recorded in `runs/signoff.csv`) with hold +8.20 ps at SS and +9.77
+ps at FF, setup unchanged at +20.66 ps, and the own scripts pass on it (run
+record "Hold ECO in rounds"). It has not been built from a clean checkout,
+so it is not a release.
+
 ## Targets and results
 
 Figures are from the release run of commit 69d9b75 (run record "Release
-1.0" in `runs/`); they equal those recorded in `runs/signoff.csv` from the
-working build of the same flow (run record "Admission at 32 orders an
-epoch"). Bench figures come from the sign-off command's bench runs. SRAM
+1.0" in `runs/`); they equal those of the working build of the same flow
+(run record "Admission at 32 orders an epoch"). The hold ECO after the
+release changed only the hold figures and the cell count slightly; its
+figures are those of `runs/signoff.csv` and its run record. Bench figures come from the sign-off command's bench runs. SRAM
 timing and power rest on the kit's abstract, typical-only views, so those
 figures are estimates.
 
 | target | specification | measured |
 |---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.25 ns | WNS +20.6 ps in `func` and `mbist`, +5.67 ns in `shift` |
-| hold at FF | 0 ps or better | +3.50 ps in every mode |
+| hold at FF | 0 ps or better | +3.50 ps in every mode (after the hold ECO: +9.77 ps at FF, +8.20 ps at SS) |
 | modes | `func`, `mbist` at 800 MHz, `shift` at 100 MHz | all three timed at SS, TT and FF |
 | throughput | one decision per cycle, same-account runs included | 1000 per 1,000 cycles over 8 whole saturated epochs (bench `workload`) |
 | close to first decision | 16 cycles at most | 12 (bench `workload`) |
@@ -75,8 +84,8 @@ Closed:
   slot schedule (`make model`, outside CI), all passing; the epoch model is
   cut in two to finish within five minutes.
 - Constraints by mode, the flow from synthesis to GDS with a slew repair
-  before detailed routing and a scripted ECO stage on the routed block, and
-  the CI checks on the placed block.
+  before detailed routing and a scripted hold ECO in rounds on the routed
+  block, and the CI checks on the placed block.
 - Scan chains cut by the min-cut partitioning that the plan cites, balanced
   to within 1% of their mean, and the scan chain description for
   integration (`make scan-description`; its summary is
@@ -94,10 +103,14 @@ Closed:
 
 Open:
 
-- Hold at FF is +3.50 ps. No flat timing of a chip with this block has been
-  run, so how much of that a chip-level analysis keeps is not known. The
-  ECO stage's hold margin stays at 0 (run record "Sign-off with the new
-  power grid").
+- Release 1.0 closes hold at FF with +3.50 ps. The hold ECO after it gives
+  +8.20 ps at SS and +9.77 ps at FF in the working build; release 1.1, a
+  clean-checkout `make signoff` and `--release` run of that flow, is not
+  made. No flat timing of a chip with this block has been run, so how much
+  of either margin a chip-level analysis keeps is not known.
+- The ECO stage, on a pin without an access point (DRT-1231), destroys that
+  pin's net and routes again; in an earlier attempt that left 8 shorts. The
+  path did not occur in the signed-off runs and is not mended.
 - The hardware's start-of-epoch hold is checked by a bench assertion and not
   by the epoch model, and the grant blackouts at a window's ends only by the
   slot schedule model (run record "Admission at 32 orders an epoch").
