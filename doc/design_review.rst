@@ -150,7 +150,8 @@ A5 to A8. The slot schedule model found M1 and M2, and the testbench B1.
        orders an epoch, and the cap drops to 31 or 30 only when a waiting
        table access or the lag needs more slots than are already reserved.
        The rate is measured over 8 whole saturated epochs.
-     - ``workload``
+     - ``workload``; the block of the new RTL signed off from a clean
+       checkout (run record "Release 1.0")
    * - S3
      - A table access waits for a slot. An AXI reset alone clears the
        request, the master issues read B, and the old access's answer is
