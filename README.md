@@ -43,8 +43,9 @@ so it is not a release.
 Figures are from the release run of commit 69d9b75 (run record "Release
 1.0" in `runs/`); they equal those of the working build of the same flow
 (run record "Admission at 32 orders an epoch"). The hold ECO after the
-release changed only the hold figures and the cell count slightly; its
-figures are those of `runs/signoff.csv` and its run record. Bench figures come from the sign-off command's bench runs. SRAM
+release changed the hold figures, and the cells and wires slightly; its
+figures are those of `runs/signoff.csv` and of its run record "Hold ECO in
+rounds". Bench figures come from the sign-off command's bench runs. SRAM
 timing and power rest on the kit's abstract, typical-only views, so those
 figures are estimates.
 
