@@ -133,11 +133,13 @@ export POST_FINAL_REPORT_TCL = flow/scripts/final_timing.tcl
 # same slacks as sign-off, so the margin is the block's hold target of 8 ps
 # and 1 ps more.
 # A delay cell reroutes its whole net and moves the hold of the net's other
-# loads, so the ECO runs in rounds.
+# loads, so the ECO runs in rounds. The clean build of 35170cc still mended
+# one endpoint in its third round, so a fourth round is allowed, which on
+# such a block reads the mended block again and finds nothing.
 # The platform bars the HB delay cells only through its *xp* pattern, and the
 # ECO names HB1 directly.
 export ECO_HOLD_MARGIN = 9
-export ECO_HOLD_ROUNDS = 3
+export ECO_HOLD_ROUNDS = 4
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_L
 export ECO_MODES = func mbist shift
 export ECO_CORNERS = slow typical fast

@@ -129,8 +129,9 @@ Open:
   (DRT-1231) where no new cell is near. The cause is not known. The stage
   routes such a pin's net again in a new session and fails unless that
   route is clean, which it was in the one build that met it.
-- The ECO allows three rounds, and the third still mended one endpoint in
-  that build, so no round checked the block after it.
+- The ECO allowed three rounds, and the third still mended one endpoint in
+  that build, so no round checked the block after it. It now allows four
+  (flow configuration); a build with four has not finished yet.
 - The hardware's start-of-epoch hold is checked by a bench assertion and not
   by the epoch model, and the grant blackouts at a window's ends only by the
   slot schedule model (run record "Admission at 32 orders an epoch").
