@@ -44,11 +44,16 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Timing repair
-# Setup is repaired to 10 ps, because the routed block lost up to 10 ps
-# against global routing on its worst paths. Slews are repaired to 10% under
+# Setup is repaired to 15 ps, the block's setup target at the slow corner.
+# In the clean builds of release 1.0 and of 95f888c, the worst path read
+# 10.2 and 2.8 ps better at sign-off than on the global-route estimate that
+# the repair had left at 10.4 ps, so a margin of 10 ps gave +20.6 ps once
+# and +13.25 ps once. (Earlier blocks lost up to 10 ps against global
+# routing on their worst paths, before the tree was balanced and the ports
+# budgeted from it.) Slews are repaired to 10% under
 # the limit, because detailed routing put a few scan-enable branches, whose
 # far ends hang on M2 and M3, 5% over the limit at the fast corner.
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 15
 export SLEW_MARGIN = 10
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
@@ -101,6 +106,12 @@ export POST_CTS_TCL = flow/scripts/cts_repair.tcl
 # times it on M4 to M7, so the width stays at the minimum.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/clock_ndr.tcl
+# The AXI tree is balanced on placement estimates, which do not see that
+# rule. Routed and extracted, the double spacing made the core tree's mean
+# register arrival 17.9 ps (slow) and 10.4 ps (fast) earlier than the same
+# block routed without the rule, and the AXI tree's 2.8 and 1.5 ps. The
+# balance therefore allows for the difference at the fast corner (ps).
+export AXI_TREE_ROUTED_OFFSET = 9
 # Hold is repaired after the tree and at global routing to the ECO's margin
 # plus the estimates' error at the fast corner. On release 1.0, endpoints
 # estimated within 5 ps above the repair's margin read 1.4 ps (placement)

@@ -359,5 +359,190 @@ were not measured on a correct one. ``make flow-hold-measure`` on it read:
 Of the 3,279, 3,105 came from the repair after the tree, 131 from global
 routing and 43 from the ECO. 628 input buffers were HB4 delay cells, which
 are not counted because they replace the port buffers. Release 1.1 needs a
-new clean build of ad86b1f or later, which takes about 4.5 hours here with
-the ECO's three rounds, and has not been made.
+new clean build of ad86b1f or later.
+
+The clean build of 95f888c
+--------------------------
+
+Commit 95f888c (ad86b1f's scan order and a fourth ECO round) was cloned
+beside a new, empty build folder, and ``make signoff`` ran at 8 threads
+with its exit status captured. For its first 20 minutes a CI run of the
+same commit (``.ci/run``, empty HOME, pinned to 7 of the 15 cores) ran
+beside it and passed (``ci: 1 passed, 0 failed``, 1,190 s). A routing trial
+at 6 threads (below) ran beside its detailed routing and first ECO round.
+
+``make signoff`` ended with status 2 after 13,496 s (3 h 45 min): the flow
+took 190 minutes, sign-off 25 and the own scripts 10. Synthesis, floorplan
+and placement gave the same results as before, and the tree stage 2,383
+hops across leaves and 3,103 hold cells, with 7 loadless scan buffers
+removed and no functional load changing its driver. Global routing had no
+overflow and added 104 hold cells. Detailed routing ended with 0
+violations. The ECO mended 33, 3 and 1 endpoints in its first three
+rounds, every route clean and no DRT-1231 stop, and the fourth round found
+no endpoint under 9 ps in any of its nine views. ``make flow-image`` drew
+the routed block as ``runs/routed-95f888c.png``; the floorplan and the
+placement of the units are those of release 1.0.
+
+The sign-off step read::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail cell_area_um2: 7994.7, recorded as 8410 (within 168)
+    SIGNOFF FAIL rseq (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, among them equivalence, LVS, DRC, slack (54 of
+54 items), electrical limits, clocks, crossings, IR drop, power, gate
+simulation, bench, coverage and mutants. The record check compares the
+run's figures with ``runs/signoff.csv``, which still holds the figures of
+the hold-ECO block of 31a0722, and the cell area fell by 5%. The figures of
+a new block can only be recorded after it is built, so a release takes a
+build that records them and a clean build of the commit that holds them.
+
+The own scripts passed the four-state run, the scan shift through all 40
+chains (11,600 flops), the scan chain description, the ECO access case and
+each bad-input case, and the implementation targets failed on one line::
+
+    FAIL AXI insertion slow: axi_clk mean 329.0 ps, core_clk mean 305.7 ps, +23.2 ps apart (within 10 ps of the core tree)
+    PASS AXI insertion fast: axi_clk mean 192.5 ps, core_clk mean 184.5 ps, +8.0 ps apart (within 10 ps of the core tree)
+
+Before and after, release 1.0's clean build against this one, both
+measured with the sign-off command and ``make flow-hold-measure``. The
+macro timing and power rest on the abstract, typical-only views, so those
+figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (69d9b75)
+     - 95f888c
+   * - hold cells: scan hop, input port, macro input, register to
+       register, crossing
+     - 4,458; 1,260; 1,051; 683; 123
+     - 851; 672; 995; 601; 145
+   * - hold cells: after the tree, global routing, ECO; total
+     - 7,396; 178; 1; 7,575
+     - 3,103; 124; 37; 3,264
+   * - input buffers made HB4 delay cells (not counted above)
+     - 0
+     - 633
+   * - scan hops across leaves; hold lost on them; scan wire
+     - 6,380; 43,643 ps; 36.4 mm
+     - 2,383; 12,063 ps; 33.9 mm
+   * - chain lengths, ``core_clk``; ``axi_clk``
+     - 292 to 297; 94
+     - 292 to 297; 94
+   * - hold WNS at SS, TT, FF (``func``, ``mbist`` and ``shift`` alike)
+     - +8.22, +9.02, +3.50 ps
+     - +12.65, +12.10, +9.06 ps
+   * - setup WNS at SS, TT, FF, ``func`` and ``mbist``
+     - +20.62, +186.90, +247.94 ps
+     - +13.25, +200.47, +256.53 ps
+   * - setup WNS at SS, TT, FF, ``shift``
+     - +5.666, +5.745, +5.787 ns
+     - +5.660, +5.745, +5.790 ns
+   * - placed and routed cells; cell area; utilization
+     - 53,680; 8,408 um2; 57.8%
+     - 49,432; 7,995 um2; 56.0%
+   * - wire length; vias
+     - 339,207 um; 520,335
+     - 344,291 um; 511,726
+   * - power at the workload (estimate); leakage; clock
+     - 102.42; 2.27; 5.75 mW
+     - 102.29; 2.27; 5.67 mW
+   * - static IR drop from the bumps
+     - 1.724%
+     - 1.724%
+   * - clock insertion delay; skew; clock-pin slew at TT; port skew at SS
+     - 331.1 ps; 72.8 ps; 48.8 ps; 35.0 ps
+     - 329.0 ps; 68.1 ps; 47.2 ps; 30.5 ps
+   * - AXI tree against the core tree, SS; FF (own target 10 ps)
+     - +9.2; +1.8 ps
+     - +23.2; +8.0 ps
+   * - flow run time; of it detailed routing; ECO
+     - 104 min; 41 min; 16 min (one round)
+     - 190 min; 71 min; 79 min (four rounds)
+
+Against the targets of release 1.1: the hold cells (3,264, at most 3,787),
+hold (+9.06 ps or more in every mode and corner, at least +8), power
+(102.29 mW, under 102.4), the outline (24,466 um2), DRC, LVS and IR drop
+(1.724%, within 2.0%) are met on this block. Setup at SS in ``func`` and
+``mbist`` is +13.25 ps, under the +15 ps target, and the own target on the
+AXI tree is missed at SS. The block is not signed off, because its figures
+were not recorded before the run.
+
+Route time and the clock rule
+-----------------------------
+
+Detailed routing took 62 minutes of router time (71 with the slew repair
+ahead of it) and 30,437 s of CPU time, against 41 minutes and 16,785 s for
+release 1.0. Its first iteration ran alone on the machine and took 21.0
+minutes, against 12.6, so the runs beside it do not explain the
+difference. To separate the clock rule, the global-route database of this
+build was copied, the rule taken off its 395 clock nets (guides kept), and
+the same route stage run from it at 6 threads. It ended with 0 violations
+after the same seven iterations in 39 minutes of router time and 16,357 s
+of CPU time, with 16,729 violations after the first iteration against
+18,446 with the rule. The double spacing thus doubles the router's work,
+and every ECO round's route pays part of it again (about 20 minutes a
+round here).
+
+The same trial explains the AXI miss. Each routed block was extracted and
+timed at the slow and the fast corner (mean register arrival, sign-off's
+measure of it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed block of 95f888c
+     - ``core_clk`` SS
+     - ``axi_clk`` SS
+     - ``core_clk`` FF
+     - ``axi_clk`` FF
+   * - with the clock rule
+     - 305.7 ps
+     - 329.0 ps
+     - 178.6 ps
+     - 189.0 ps
+   * - rule taken off before detailed routing
+     - 323.6 ps
+     - 331.8 ps
+     - 189.0 ps
+     - 190.5 ps
+
+Double spacing lowers the coupling capacitance of the core tree's long
+upper nets, which makes its registers 17.9 ps (SS) and 10.4 ps (FF) earlier,
+while the AXI tree, whose delay is mostly its 8 delay buffers at the root,
+moves by 2.8 and 1.5 ps. The tree stage balances the AXI tree on placement
+estimates, which do not see the rule, so the AXI tree came out 15 ps later
+against the core tree at SS than in release 1.0.
+
+Setup
+-----
+
+The worst setup path at SS runs from ``u_engine.g_bank[3].u_limits.rd_data[24]``
+to ``u_engine.operand_bound_high[21]`` (+13.25 ps). In release 1.0 the same
+endpoint had +133 ps, and its cone was built mostly of SLVT cells; here the
+same cells are LVT. The setup repair works to a margin of 10 ps and stops
+there, and which paths get SLVT cells along the way depends on the hold
+buffering around them, which changed. The worst path read +10.4 ps on the
+global-route estimate in both builds, and +20.6 (release 1.0) and +13.25 ps
+at sign-off. The margin of 10 ps therefore never aimed at the +15 ps
+target; release 1.0 met it by the routed block's gain alone.
+
+Changes for the next build
+--------------------------
+
+Two changes follow from these reports, for a build that has not been run
+to the end:
+
+- ``SETUP_SLACK_MARGIN`` from 10 to 15 ps, the setup target, since the
+  worst path read 2.8 to 10.2 ps better at sign-off than on the global-route
+  estimate in the two clean builds.
+- ``AXI_TREE_ROUTED_OFFSET`` of 9 ps: the tree stage stops inserting delay
+  buffers at the AXI root once the estimated lag at FF, less the clock
+  rule's measured effect there (10.4 - 1.5 ps), is under 10 ps. On this
+  block that gives 7 buffers in place of 8. Each buffer takes 22.7 ps at
+  SS and 13.2 ps at FF on the routed block, so by the figures above the
+  AXI tree should come out about 0.5 ps later than the core tree at SS and
+  3 to 5 ps earlier at FF once routed.
+

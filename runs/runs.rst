@@ -141,3 +141,23 @@ Runs
      - 0
      - not read
      - not read
+   * - hold cell recovery, clean checkout, ``make signoff`` (hold-recovery.rst)
+     - 95f888c
+     - GDS, sign-off failed only the record (figures not yet recorded),
+       own AXI insertion target missed at SS, 3,264 hold cells
+     - +13.25
+     - 0
+     - +9.06 (FF)
+     - 0
+     - 0
+     - 7,995 um2 of cells, 56.0% utilization
+   * - the same block's global-route database routed without the clock
+       rule, at 6 threads (hold-recovery.rst)
+     - 95f888c
+     - detailed route
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router violations
+     - not run

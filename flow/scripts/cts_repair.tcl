@@ -75,16 +75,19 @@ read_sdc $::env(FLOW_SDC_FILE)
 # AXI tree latency
 # The AXI tree has few sinks and comes out far shorter than the core tree, so
 # every crossing would need hold buffers. Buffers go in at its root until its
-# mean arrival at the fast corner is within 10 ps of the core tree's.
+# mean arrival at the fast corner is within 10 ps of the core tree's once
+# routed: the clock rule puts the routed core tree AXI_TREE_ROUTED_OFFSET
+# earlier against the AXI tree than these estimates do.
 estimate_parasitics -placement
 set axi_root [get_nets aclk]
+set axi_offset $::env(AXI_TREE_ROUTED_OFFSET)
 for {set count 0} {$count < 20} {incr count} {
   set lag [expr {[mean_clock_arrival core_clk fast] - [mean_clock_arrival axi_clk fast]}]
-  if {$lag < 10} break
+  if {$lag - $axi_offset < 10} break
   insert_buffer -net $axi_root -buffer_cell BUFx4_ASAP7_75t_L -buffer_name axi_delay
   estimate_parasitics -placement
 }
-puts "AXI tree: $count delay buffers, [format %.1f $lag] ps behind the core tree at the fast corner"
+puts "AXI tree: $count delay buffers, [format %.1f $lag] ps behind the core tree at the fast corner, [format %.1f [expr {$lag - $axi_offset}]] ps once routed with the clock rule"
 
 # Scan order from the built tree
 source [file dirname [info script]]/scan_reorder.tcl

@@ -38,19 +38,26 @@ with hold +8.20 ps at SS and +9.77 ps at FF, setup unchanged at +20.66 ps,
 and the own scripts pass on it (run record "Hold ECO in rounds"). It has not
 been built from a clean checkout, so it is not a release.
 
-**After the release: hold cell recovery, not released.** The flow of
-commits 711d3ed to ad86b1f orders the scan chains again on the built clock
-tree, repairs hold to 11 ps instead of 15 ps (a margin set from the measured
-error of the estimates), makes input buffers that miss hold into delay
-cells, routes the clock tree's upper nets at double spacing, and gives the
-ECO one view for each mode and corner, as sign-off times them, with a mend
-of routes that its delay cells or a blocked pin stop (run record "Hold cell
-recovery"). A clean-checkout build of 35170cc reached sign-off with 3,279
-hold cells against release 1.0's 7,575, but failed equivalence: the new
-scan order had moved four buffers that also drove functional logic. Commit
-ad86b1f fixes that and makes the stage fail on any such change, and it has
-not been built to sign-off, so release 1.1 is not made and release 1.0
-remains the release.
+**After the release: hold cell recovery, built from a clean checkout, not
+released.** The flow of commits 711d3ed to 95f888c orders the scan chains
+again on the built clock tree, repairs hold to 11 ps instead of 15 ps (a
+margin set from the measured error of the estimates), makes input buffers
+that miss hold into delay cells, routes the clock tree's upper nets at
+double spacing, and gives the ECO one view for each mode and corner, as
+sign-off times them, with a mend of routes that its delay cells or a
+blocked pin stop (run record "Hold cell recovery"). A clean checkout of
+95f888c, built from an empty build folder with `make signoff` (status 2),
+gave a block with 3,264 hold cells against release 1.0's 7,575, hold of
++9.06 ps or more in every mode and corner, 102.29 mW and 49,432 cells.
+Sign-off passed 28 checks and failed one, the recorded figures, because
+`runs/signoff.csv` still holds those of an older block. Setup at SS is
++13.25 ps, under the +15 ps target, and the own target on the AXI tree's
+insertion delay (within 10 ps of the core tree) is missed at SS with
++23.2 ps, since the clock rule speeds up the core tree. The commit after
+that build raises the setup margin to 15 ps and lets the AXI balance allow
+for the clock rule (run record "Hold cell recovery", section "Changes for
+the next build"). Release 1.1 is not made, and release 1.0 remains the
+release.
 
 ## Targets and results
 
@@ -119,19 +126,25 @@ Closed:
 Open:
 
 - Release 1.0 closes hold at FF with +3.50 ps. The hold ECO after it gives
-  +8.20 ps at SS and +9.77 ps at FF in the working build. Release 1.1, a
-  clean-checkout `make signoff` and `--release` run of the hold cell
-  recovery flow at ad86b1f or later, is not made, so none of its targets
-  (at most 3,787 hold cells, hold of +8 ps in every mode and corner, setup
-  of +15 ps, power under 102.4 mW) is met on a signed-off block. No flat
-  timing of a chip with this block has been run.
-- The ECO's router stops on scan-enable pins without an access point
-  (DRT-1231) where no new cell is near. The cause is not known. The stage
-  routes such a pin's net again in a new session and fails unless that
-  route is clean, which it was in the one build that met it.
-- The ECO allowed three rounds, and the third still mended one endpoint in
-  that build, so no round checked the block after it. It now allows four
-  (flow configuration); a build with four has not finished yet.
+  +8.20 ps at SS and +9.77 ps at FF in the working build. Release 1.1 is not
+  made. Its clean build of 95f888c meets the hold cell, hold, power,
+  outline, DRC, LVS and IR drop targets, but is not signed off (its figures
+  were not recorded before the run), misses the setup target (+13.25 ps
+  against +15) and the own AXI insertion target at SS (+23.2 ps against
+  10). The fixes of both misses have not been built to the end. A release
+  needs a build that records the new figures and then a clean build of the
+  commit that holds them, about four hours each here. No flat timing of a
+  chip with this block has been run.
+- The clock rule (double spacing on the 395 upper clock nets) doubles the
+  detailed router's CPU time (30,437 s against 16,357 s for the same block
+  routed without it) and makes each ECO round take about 20 minutes. A rule
+  on fewer layers has not been tried, and no check here measures what the
+  rule gains against coupling.
+- The ECO's router has stopped on scan-enable pins without an access point
+  (DRT-1231) where no new cell is near, in one of the two clean builds that
+  reached it. The cause is not known. The stage routes such a pin's net
+  again in a new session and fails unless that route is clean, which it was
+  in the one build that met it.
 - The hardware's start-of-epoch hold is checked by a bench assertion and not
   by the epoch model, and the grant blackouts at a window's ends only by the
   slot schedule model (run record "Admission at 32 orders an epoch").
