@@ -546,3 +546,9 @@ to the end:
   AXI tree should come out about 0.5 ps later than the core tree at SS and
   3 to 5 ps earlier at FF once routed.
 
+``runs/signoff.csv`` now holds this build's figures (cell area 7,994.7
+um2, hold +9.06 ps, setup +13.25 ps, power 102.29 mW, wire length 344,291
+um, as sign-off and ``make flow-hold-measure`` reported them to the
+precision written above; the others are unchanged), so that the record
+check of the next build compares it with the last block built.
+

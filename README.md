@@ -50,7 +50,8 @@ blocked pin stop (run record "Hold cell recovery"). A clean checkout of
 gave a block with 3,264 hold cells against release 1.0's 7,575, hold of
 +9.06 ps or more in every mode and corner, 102.29 mW and 49,432 cells.
 Sign-off passed 28 checks and failed one, the recorded figures, because
-`runs/signoff.csv` still holds those of an older block. Setup at SS is
+`runs/signoff.csv` still held those of an older block; it now holds
+this build's. Setup at SS is
 +13.25 ps, under the +15 ps target, and the own target on the AXI tree's
 insertion delay (within 10 ps of the core tree) is missed at SS with
 +23.2 ps, since the clock rule speeds up the core tree. The commit after
