@@ -2,7 +2,7 @@ Jambi-RSEQ integration notes
 ============================
 
 Jambi-RSEQ is delivered as one hardened block of 149.04 x 164.16 um; these
-notes describe release 1.0 (commit 69d9b75). Chip integration receives its
+notes describe release 1.1 (commit 86ef720). Chip integration receives its
 GDS, a LEF abstract, Liberty timing views at the slow, typical and fast
 corners, the final netlist, its SPEF, the SDC of each mode and the scan
 chain description. This page gives what the chip must
@@ -47,6 +47,17 @@ delay comes from the netlist and SPEF. Each SDC ends with the mean arrival
 of both clocks at the registers, at the slow and at the fast corner, as
 comments. The figures of the released block are in the list at the end of
 this page.
+
+The tree's nets above the leaf buffers carry a non-default rule of double
+spacing on M4 to M7 at the minimum width; the leaf nets route at the
+default rule. The rule is put on after the tree has been built and
+repaired, because the repair after the tree stopped with ODB-0445 while a
+rule was on the clock nets at the tree's build. Routed and extracted, the
+rule made the core tree's mean register arrival 17.9 ps (slow) and 10.4 ps
+(fast) earlier than the same block routed without it (run record "Hold
+cell recovery"). The scan chains are ordered after the tree is built, so
+that most scan hops join flops on one leaf buffer (9,360 of 11,560 in
+release 1.1).
 
 Resets
 ------
@@ -304,14 +315,15 @@ on them is an estimate:
 Open items
 ----------
 
-- Hold at the fast corner has a few ps of margin inside the block. No flat
+- Hold at the fast corner has about 9 ps of margin inside the block. No flat
   timing of a chip with this block has been run, so the chip should time the
   block flat with its netlist and SPEF at the fast corner.
 - Nothing at a higher level has read the hand-off views yet.
 
-Figures of release 1.0: commit 69d9b75 (RTL of commit da2015a, flow of
-commit 28d0f9f), from its release run on a clean checkout (run record
-"Release 1.0").
+Figures of release 1.1: commit 86ef720 (RTL of commit da2015a), from its
+release run on a clean checkout (run record "Release 1.1"). Release 1.0
+(commit 69d9b75) had setup +20.6 ps, hold +3.50 ps at FF and 102.4 mW
+(run record "Release 1.0").
 
 .. list-table::
    :header-rows: 1
@@ -320,14 +332,14 @@ commit 28d0f9f), from its release run on a clean checkout (run record
    * - figure
      - value
    * - setup WNS at SS, ``func`` and ``mbist``
-     - +20.6 ps
+     - +24.1 ps
    * - hold WNS at FF, every mode
-     - +3.50 ps
+     - +9.01 ps
    * - static IR drop from the bumps, VDD and VSS
      - 1.72% and 1.72%
    * - mean insertion delay of ``core_clk``, slow and fast
-     - 321.9 ps and 191.8 ps
+     - 313.0 ps and 187.9 ps
    * - mean insertion delay of ``axi_clk``, slow and fast
-     - 331.1 ps and 193.6 ps
+     - 304.6 ps and 178.3 ps
    * - power at the workload (estimate)
-     - 102.4 mW
+     - 102.3 mW

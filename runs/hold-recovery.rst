@@ -552,3 +552,6 @@ um, as sign-off and ``make flow-hold-measure`` reported them to the
 precision written above; the others are unchanged), so that the record
 check of the next build compares it with the last block built.
 
+Both changes were built in release 1.1, which met the setup target with
++24.1 ps at SS and the own AXI insertion target with the AXI tree 8.3 ps
+(SS) and 9.6 ps (FF) ahead of the core tree (run record "Release 1.1").

@@ -161,3 +161,12 @@ Runs
      - 0
      - 0 router violations
      - not run
+   * - release 1.1, clean checkout, ``make signoff`` and ``--release`` (release-1.1.rst)
+     - 86ef720
+     - GDS, SIGNOFF PASS in both, own scripts pass, 3,329 hold cells
+     - +24.1
+     - 0
+     - +9.01 (FF)
+     - 0
+     - 0
+     - 8,004 um2 of cells, 56.0% utilization
