@@ -8,6 +8,7 @@ SIGNOFF_THREADS := 8
 all: ci
 
 include flow/flow.mk
+include flow/views.mk
 include model/model.mk
 
 # Checks of every landing
@@ -34,7 +35,8 @@ signoff: flow-final
 signoff-run: flow-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/rseq
 
-own-checks: four-state four-state-case scan-shift scan-shift-case scan-description targets targets-case eco-access-case
+own-checks: four-state four-state-case scan-shift scan-shift-case scan-description targets targets-case eco-access-case \
+  view-timing view-timing-case view-abstract view-abstract-case
 
 # Four-state run of the RTL in Icarus
 .PHONY: four-state four-state-case
@@ -77,7 +79,8 @@ targets: flow-final
 
 # The check must fail on the damaged copy of the routed block, and each
 # damaged target must fail on its own line.
-TARGETS_DAMAGED = "pins egress" "SLVT cells" "clock tree" "chains stitched" "macro read paths" "chain clocks" "chain balance"
+TARGETS_DAMAGED = "pins egress" "SLVT cells" "clock tree" "chains stitched" "macro read paths" "chain clocks" "chain balance" \
+  "spare reach" "spare connections" "AXI insertion slow" "AXI insertion fast"
 
 targets-case: flow-final
 	@mkdir -p build/targets_case
@@ -117,6 +120,7 @@ HANDOFF_DIR = $(abspath build/handoff)
 .PHONY: handoff
 handoff: flow-final scan-description
 	HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract
+	HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/handoff_spares.tcl RUN_LOG_NAME_STEM=handoff_spares
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/handoff_view.tcl \
 	    RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \

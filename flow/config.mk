@@ -85,7 +85,15 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scripts/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/spare_cells.tcl
+# Spare cells for metal-only changes, in groups that reach every register
+# within the radius (um), closer in the control units, and none within the
+# channel distance of a macro (um). The radius leaves 4 um of the 20 um
+# reach to legal placement and repair.
+export SPARE_RADIUS = 16
+export SPARE_CONTROL_RADIUS = 11
+export SPARE_CONTROL_REGIONS = sequencer registers bist
+export SPARE_CHANNEL = 5
 export SCAN_CHAINS = 40
 export SCAN_CHAIN_MAX = 400
 
@@ -106,11 +114,12 @@ export POST_CTS_TCL = flow/scripts/cts_repair.tcl
 # times it on M4 to M7, so the width stays at the minimum.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/clock_ndr.tcl
-# The AXI tree is balanced on placement estimates, which do not see that
-# rule. Routed and extracted, the double spacing made the core tree's mean
-# register arrival 17.9 ps (slow) and 10.4 ps (fast) earlier than the same
-# block routed without the rule, and the AXI tree's 2.8 and 1.5 ps. The
-# balance therefore allows for the difference at the fast corner (ps).
+# The AXI tree is balanced first on placement estimates, which do not see
+# that rule. Routed and extracted, the double spacing made the core tree's
+# mean register arrival 17.9 ps (slow) and 10.4 ps (fast) earlier than the
+# same block routed without the rule, and the AXI tree's 2.8 and 1.5 ps. The
+# tree step therefore starts from that difference at the fast corner (ps),
+# and the ECO rounds balance the routed block on its own extraction.
 export AXI_TREE_ROUTED_OFFSET = 9
 # Hold is repaired after the tree and at global routing to the ECO's margin
 # plus the estimates' error at the fast corner. On release 1.0, endpoints
@@ -154,3 +163,9 @@ export ECO_HOLD_ROUNDS = 4
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_L
 export ECO_MODES = func mbist shift
 export ECO_CORNERS = slow typical fast
+
+# AXI tree on the routed block
+# Each ECO round reads both trees' mean register arrival at the slow and
+# fast corners and resizes the AXI root's delay stages until both lie within
+# this window (ps), the 10 ps target less 3 ps to spare.
+export AXI_TREE_WINDOW = 7

@@ -19,10 +19,10 @@ PYTHON_EXE ?= python3
 
 FLOW_RTL = $(sort $(wildcard rtl/*.sv))
 FLOW_FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan.tcl scan_replace.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl)
-FLOW_PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl scan_regions.py supply_connect.tcl)
+FLOW_PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl scan_regions.py clock_port.tcl spare_cells.tcl supply_connect.tcl)
 FLOW_CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl scan_reorder.tcl clock_ndr.tcl)
 FLOW_ROUTE_SCRIPTS = flow/scripts/route_prepare.tcl
-FLOW_ECO_SCRIPTS = $(addprefix flow/scripts/,eco_rounds.sh eco_extract.tcl eco_hold_view.tcl eco_hold.tcl eco_mend.tcl eco_route.tcl)
+FLOW_ECO_SCRIPTS = $(addprefix flow/scripts/,eco_rounds.sh eco_extract.tcl eco_hold_view.tcl eco_axi_view.tcl eco_hold.tcl eco_mend.tcl eco_route.tcl)
 ECO_HOLD_ROUNDS = $(shell sed -n 's/^export ECO_HOLD_ROUNDS *= *//p' flow/config.mk)
 FLOW_FINAL_SCRIPTS = $(addprefix flow/scripts/,final_prepare.tcl final_timing.tcl)
 FLOW_CONSTRAINTS = $(wildcard flow/constraints/*.sdc)

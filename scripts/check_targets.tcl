@@ -523,19 +523,112 @@ foreach corner $corners {
 }
 
 # AXI tree against the core tree
-# The tree step balances the AXI tree to within 10 ps of the core tree at the
-# fast corner, and both corners are held to that here.
+# The routed block's AXI tree is balanced to within 10 ps of the core tree
+# with 3 ps to spare at both corners, and both are held to that here.
 foreach corner $corners {
   if {![dict exists $insertion core_clk $corner] || ![dict exists $insertion axi_clk $corner]} continue
   set core_mean [dict get $insertion core_clk $corner]
   set axi_mean [dict get $insertion axi_clk $corner]
   set apart [expr {$axi_mean - $core_mean}]
-  result [expr {abs($apart) <= 10.0}] "AXI insertion $corner" \
+  result [expr {abs($apart) <= 7.0}] "AXI insertion $corner" \
     [format "axi_clk mean %.1f ps, core_clk mean %.1f ps, %+.1f ps apart" $axi_mean $core_mean $apart] \
-    "within 10 ps of the core tree"
+    "within 10 ps of the core tree, with 3 ps to spare"
 }
 
 puts "N/A flat timing: the block is flat, so there is no second level to time across"
+
+# Spare cells
+# A group is the spares that share a tie cell. It is complete with two
+# flops and one cell of each logic kind, and its place is the mean of its
+# cells. Every register must lie within 20 um of a complete group.
+set spare_kinds {flop inv buf nand2 nor2 ao21 oa21 xor2 mux2}
+set groups {}
+set spare_area 0.0
+set spare_counts {}
+set loose {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_([a-z]+)_(\d+)_(\w+?)(?:_\d+)?$} $name -> region number kind]} continue
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  dict lappend groups $number [list $kind $region [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {$kind ne "tie"} { dict incr spare_counts "$region [$master getName]" }
+  if {![$inst isDoNotTouch]} { lappend loose "$name not dont_touch" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {$kind eq "tie"} {
+        if {$net eq "NULL" || [$net getName] ne "spare_${region}_${number}_low"} { lappend loose "$name/$pin off the group's tie net" }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        lappend loose "$name/$pin loaded"
+      }
+    } elseif {$pin eq "CLK"} {
+      if {$net eq "NULL" || ![string match clknet_*leaf_* [$net getName]]} { lappend loose "$name/CLK not on a leaf clock net" }
+    } elseif {$net eq "NULL" || [$net getName] ne "spare_${region}_${number}_low"} {
+      lappend loose "$name/$pin not tied in its group"
+    }
+  }
+}
+set complete {}
+set incomplete 0
+dict for {number members} $groups {
+  set kinds {}
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    lassign $member kind region cell_x cell_y
+    dict incr kinds $kind
+    set x [expr {$x + $cell_x}]
+    set y [expr {$y + $cell_y}]
+  }
+  set whole [expr {[dict exists $kinds flop] && [dict get $kinds flop] >= 2}]
+  foreach kind $spare_kinds {
+    if {![dict exists $kinds $kind]} { set whole 0 }
+  }
+  if {$whole} {
+    lappend complete [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  } else {
+    incr incomplete
+  }
+}
+set share [expr {100.0 * $spare_area / $cell_area}]
+result [expr {$share >= 1.0 && $share <= 3.0}] "spare area" \
+  [format "%d groups, %d complete, %.1f um2 of spares, %.2f%% of %.1f um2" [dict size $groups] [llength $complete] $spare_area $share $cell_area] \
+  "1% to 3% of the standard-cell area"
+result [expr {[dict size $groups] && ![llength $loose]}] "spare connections" \
+  "[llength $loose] faults[expr {[llength $loose] ? ": [join [lrange $loose 0 4] {, }]" : {}}]" \
+  "dont_touch, inputs on the group's tie cell, flop clocks on leaf nets, outputs unloaded"
+
+set farthest 0.0
+set far_register ""
+set far_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set nearest inf
+  foreach place $complete {
+    lassign $place group_x group_y
+    set nearest [expr {min($nearest, hypot($group_x - $x, $group_y - $y))}]
+  }
+  if {$nearest > 20.0} { incr far_count }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set far_register [$inst getName]
+  }
+}
+result [expr {[llength $complete] && $far_count == 0}] "spare reach" \
+  [format "%d registers beyond 20 um, farthest %.1f um (%s)" $far_count $farthest $far_register] \
+  "every register within 20 um of a complete group"
+foreach key [lsort [dict keys $spare_counts]] {
+  puts "spares $key [dict get $spare_counts $key]"
+}
 
 # Scan chains
 # The chain file lists each chain under its header, one flop a line.
@@ -572,8 +665,11 @@ result [expr {![llength $wrong_length]}] "chain file" \
   "[llength $wrong_length] headers with a wrong length[expr {[llength $wrong_length] ? ": chains $wrong_length" : {}}]" "every header's length as listed"
 
 set flops {}
+# Spare flops stay out of the chains, and the file must not list them.
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { dict set flops [$inst getName] 0 }
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    dict set flops [$inst getName] 0
+  }
 }
 set unknown {}
 dict for {chain members} $chains {

@@ -255,9 +255,12 @@ def check_structure(chains, netlist):
     """Problems of the chains file against the netlist, and the count of scan flops."""
     problems = []
     netlist.inputs = netlist.bits("input")
-    scan_flops = {name for name, (master, _) in netlist.instances.items() if re.match(r"SDFHx\d+_ASAP7_75t_", master)}
+    # Spare flops stay out of the chains, so a chain that lists one fails below.
+    spares = {name for name in netlist.instances if name.startswith("spare_")}
+    scan_flops = {name for name, (master, _) in netlist.instances.items()
+                  if re.match(r"SDFHx\d+_ASAP7_75t_", master) and name not in spares}
     other_flops = sorted(name for name, (master, _) in netlist.instances.items()
-                         if re.match(r"(DFF|SDFL|DHL|DLL|SDFH)", master) and name not in scan_flops)
+                         if re.match(r"(DFF|SDFL|DHL|DLL|SDFH)", master) and name not in scan_flops and name not in spares)
     for name in other_flops[:SHOWN]:
         problems.append("flop %s (%s) is not a scan flop" % (name, netlist.instances[name][0]))
     if len(other_flops) > SHOWN:

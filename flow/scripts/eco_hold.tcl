@@ -73,11 +73,43 @@ while {[gets $swap_file line] >= 0} {
 }
 close $swap_file
 
+# AXI delay stages resized
+# A stage takes a cell no wider than its own, so it stays legal where it is,
+# and the wires of its two nets are routed again.
+set axi_path $::env(RESULTS_DIR)/5_4_eco_axi.txt
+set axi_file [open $axi_path]
+set axi_swaps {}
+set ended 0
+while {[gets $axi_file line] >= 0} {
+  if {[regexp {^end (\d+)$} $line -> listed]} {
+    set ended [expr {$listed == [llength $axi_swaps]}]
+    continue
+  }
+  if {[llength $line] != 2} {
+    error "unparsed line in $axi_path: $line"
+  }
+  lappend axi_swaps $line
+}
+close $axi_file
+if {!$ended} {
+  error "$axi_path has no end line or a wrong count"
+}
+set axi_nets {}
+foreach swap $axi_swaps {
+  lassign $swap name master
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isSignal] && [$iterm getNet] ne "NULL"} { lappend axi_nets [$iterm getNet] }
+  }
+  puts "ECO: AXI stage $name is now $master"
+}
+
 set changes_file [open $::env(RESULTS_DIR)/5_4_eco_changes.txt w]
-puts $changes_file [expr {[llength $pins] + $swaps}]
+puts $changes_file [expr {[llength $pins] + $swaps + [llength $axi_swaps]}]
 close $changes_file
 
-if {[llength $pins]} {
+if {[llength $pins] || [llength $axi_swaps]} {
   set block [ord::get_db_block]
   remove_fillers
 
@@ -93,7 +125,7 @@ if {[llength $pins]} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
   set index 0
-  set touched {}
+  set touched $axi_nets
   set new_cells {}
   foreach name $pins {
     set pin [get_pins $name]
@@ -109,7 +141,9 @@ if {[llength $pins]} {
   }
   # A delay cell that abuts a flop can leave the flop's pins without an
   # access point (DRT-1231), so the new cells keep a site free on each side.
-  set_placement_padding -instances [get_cells eco_hold_*] -left 1 -right 1
+  if {[llength $pins]} {
+    set_placement_padding -instances [get_cells eco_hold_*] -left 1 -right 1
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -21,11 +21,15 @@ fi
 
 input=5_3_fillcell.odb
 for round in $(seq 1 "$rounds"); do
-  rm -f "$results"/5_4_eco_hold_*.txt "$results/5_4_eco_swaps.txt" "$results/5_4_eco_changes.txt"
+  rm -f "$results"/5_4_eco_hold_*.txt "$results/5_4_eco_swaps.txt" "$results/5_4_eco_changes.txt" "$results/5_4_eco_axi.txt"
   ECO_INPUT=$input "$@" run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$round
 
-  # One session for each mode and corner, all side by side at one thread
+  # One session for each mode and corner and one for the AXI tree, all side
+  # by side at one thread
   pids=()
+  ECO_INPUT=$input "$@" NUM_CORES=1 run RUN_SCRIPT=flow/scripts/eco_axi_view.tcl \
+    RUN_LOG_NAME_STEM=5_4_eco_axi_$round &
+  pids+=($!)
   for mode in $modes; do
     for corner in $corners; do
       ECO_INPUT=$input ECO_MODE=$mode ECO_CORNER=$corner "$@" NUM_CORES=1 run \

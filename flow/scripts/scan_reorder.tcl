@@ -98,7 +98,7 @@ set tail_loads {}
 set next {}
 set heads {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm SI] getNet]
   if {$net eq "NULL"} { utl::error FLW 940 "[$inst getName] has no scan input" }
   set source [scan_source $net]

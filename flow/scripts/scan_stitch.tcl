@@ -1,27 +1,7 @@
 # Scan chains by placement
 set block [ord::get_db_block]
 
-# Clock domain of a flop
-# The clock net is followed back through clock gates and buffers to its port.
-proc clock_port {iterm} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
-    if {$iterm eq "NULL"} { return "" }
-  }
-  return ""
-}
+source [file dirname [info script]]/clock_port.tcl
 
 set domains {}
 foreach inst [$block getInsts] {

@@ -108,3 +108,33 @@ dict for {number header} $chain_headers {
 }
 close $file
 set ::env(CHAINS) $damaged_chains
+
+# Spare flops removed, and one spare gate's input taken off its tie net
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} { odb::dbInst_destroy $inst }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_nand2_0 [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [$inst findITerm A] disconnect
+    break
+  }
+}
+
+# Three delay cells at the AXI clock root
+set axi_net [[$block findBTerm aclk] getNet]
+set delay_master [$db findMaster HB4xp67_ASAP7_75t_L]
+for {set stage 0} {$stage < 3} {incr stage} {
+  set delay [odb::dbInst_create $block $delay_master damage_axi_delay_$stage]
+  set pin_box [[lindex [[$block findBTerm aclk] getBPins] 0] getBBox]
+  $delay setLocation [$pin_box xMin] [$pin_box yMax]
+  $delay setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block damage_axi_delayed_$stage]
+  foreach load [$axi_net getITerms] {
+    $load disconnect
+    $load connect $delayed
+  }
+  [$delay findITerm A] connect $axi_net
+  [$delay findITerm Y] connect $delayed
+  set axi_net $delayed
+}
