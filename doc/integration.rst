@@ -39,7 +39,11 @@ skew within that bound. A larger skew can break hold or setup on the
 crossings.
 
 Both clocks have a tree of their own inside the block, and the AXI tree's
-insertion delay is matched to the core tree's. The chip sees that insertion
+insertion delay is matched to the core tree's on the routed block. The tree
+step balances the two on placement estimates, and each round of the ECO on
+the routed block reads both trees' mean register arrival on its own
+extraction at the slow and fast corners and resizes the delay stages at the
+AXI root until both corners lie within 7 ps. The chip sees that insertion
 delay in two ways. In the Liberty views it is part of every clock-to-output
 arc and every setup and hold arc. In the SDC of each mode, the clocks are
 propagated and the port budgets refer to a register of the block, so the
@@ -227,6 +231,33 @@ contents, so software rewrites them before it enables the engine. The BIST
 registers, the macro of each fail bit and a worked example are in the
 interface specification, Memory BIST.
 
+Spare cells
+-----------
+
+The block carries groups of spare cells for a late change made on metal
+alone. A group holds two scan flops (``SDFHx1_ASAP7_75t_L``, the block's
+own flop), two inverters, a buffer, a NAND2, a NOR2, an AO21, an OA21, an
+XOR2 and an AO22, with a tie-low cell that holds every input of the group.
+The kit has no two-input multiplexer, so a mux is made from the AO22 with
+one of the group's inverters on the select. Every output is open. The
+groups sit among the registers, unit by unit, so that every register of the
+block lies within 20 um of one, and closer in the sequencer, the registers
+and the BIST controller. None sits within 5 um of a macro, where it would
+narrow the routing channels.
+
+The spare flops' clock pins are on the nearest leaf net of the clock that
+the registers around them use, so a change needs no clock wiring and the
+tree stays as it was timed. Their ``SE``, ``SI`` and ``D`` pins are tied
+low, and they are in no scan chain. A flop that a change takes into use
+therefore stays out of scan, and its ``QN`` is the inverse of what it
+captures.
+
+A metal-only change picks spares from the list ``rseq_spares.txt``
+(instance, cell, location and unit), cuts the tie net at the pins it needs,
+and wires them on the metal and via layers. The base layers, fill included,
+stay as they are. The change is then timed and checked like the block, with
+the spare's inputs and outputs on their new nets.
+
 Hand-off files
 --------------
 
@@ -275,6 +306,9 @@ of their own.
    * - ``rseq_scan_chains.txt``
      - scan chain description
      - ``shift``
+   * - ``rseq_spares.txt``
+     - spare cells: instance, cell, location and unit
+     -
 
 Every Liberty view is written in the ``func`` mode with the clocks propagated
 through the routed tree and the SPEF read. The views must be written from

@@ -32,15 +32,20 @@ foreach {from to} {core_clk axi_clk axi_clk core_clk} {
 }
 
 # On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+# The block's timing views are written without derates. The chip derates the
+# view's arcs with its own set_timing_derate, -cell_check included, and a
+# view with ours folded in would be derated twice.
+if {![info exists timing_view]} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they take twice the derate.
-foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64 fakeram7_256x32} {
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  # The SRAM macros have a typical view only, so they take twice the derate.
+  foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64 fakeram7_256x32} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  }
 }
 
 # Test and BIST controls

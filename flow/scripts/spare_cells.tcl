@@ -3,6 +3,9 @@
 # placed so that every register of the block lies within the radius of one,
 # with a smaller radius in the control units. Legal placement follows in the
 # next step. Every spare is dont_touch, so no repair resizes or removes it.
+# The flow sources this file inside a proc, and the procs below read these
+# tables as globals.
+global region_of_unit keepouts bin bins registers
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
