@@ -124,6 +124,8 @@ handoff: flow-final scan-description
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/handoff_view.tcl \
 	    RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	  $(PYTHON_EXE) flow/scripts/handoff_view_fix.py $(HANDOFF_DIR)/rseq_$$corner.lib \
+	    $(FLOW_DIR)/objects/asap7/rseq/base/handoff_$${corner}_outputs.txt || exit 1; \
 	done
 	for mode in func mbist shift; do \
 	  MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/handoff_sdc.tcl \

@@ -100,7 +100,7 @@ foreach swap $axi_swaps {
   set inst [sta::sta_to_db_inst [get_cells $name]]
   $inst swapMaster [[ord::get_db] findMaster $master]
   foreach iterm [$inst getITerms] {
-    if {[$iterm isSignal] && [$iterm getNet] ne "NULL"} { lappend axi_nets [$iterm getNet] }
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} { lappend axi_nets [$iterm getNet] }
   }
   puts "ECO: AXI stage $name is now $master"
 }

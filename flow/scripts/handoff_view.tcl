@@ -18,10 +18,11 @@ foreach library [dict get $corner_libraries $corner] {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Constraints without drivers
+# Constraints without drivers or derates
 # timing_view drops set_driving_cell from every input. With a driver on the
 # clock ports, write_timing_model adds that cell's delay to every arc of the
-# view, and the chip's own clock buffer would then be counted twice.
+# view, and the chip's own clock buffer would then be counted twice. It also
+# drops the OCV derates, which the chip applies to the view itself.
 set mode func
 set timing_view 1
 source flow/constraints/rseq.sdc
@@ -31,10 +32,12 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # Output arrivals and slews at the ports
 # write_timing_model builds each clock-to-output table from the driver's own
 # lumped-load table and keeps the driver's slew, so the routed wire from the
-# driver to the port, and the outside load charged through it, are lost.
-# handoff_view_fix.py shifts the view's output tables onto these figures at
-# each port's load from rseq.sdc. They are timed before write_timing_model,
-# which times the ports with no load and leaves the wire reductions at that.
+# driver to the port, and the outside load charged through it, are lost. It
+# also writes the latest path only. handoff_view_fix.py shifts the view's
+# output tables onto these figures at each port's load from rseq.sdc, and
+# adds an arc with the earliest ones.
+# Time the ports before write_timing_model: it times them with no outside
+# load, and the reduced port wires keep that load for the rest of the session.
 set outputs [get_ports -filter "direction == output" *]
 set scene [sta::cmd_scene]
 set figures [open $::env(OBJECTS_DIR)/handoff_${corner}_outputs.txt w]
@@ -44,20 +47,25 @@ foreach port $outputs {
   if {$net eq ""} {
     error "no net named after output $name"
   }
-  set outside [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
-  puts $figures "load $name [format %.5f [expr {[$net capacitance $scene max] * 1e15}]] [format %.5f [expr {$outside * 1e15}]]"
-  foreach edge {rise fall} {
-    puts $figures "slew $name $edge [format %.5f [get_property $port slew_max_$edge]]"
+  set total [expr {[$net capacitance $scene max] * 1e15}]
+  set outside [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
+  puts $figures "load $name [format %.5f $total] [format %.5f $outside]"
+  foreach min_max {max min} {
+    foreach edge {rise fall} {
+      puts $figures "slew $name $min_max $edge [format %.5f [get_property $port slew_${min_max}_$edge]]"
+    }
   }
 }
 foreach clock [all_clocks] {
   set clock_port [get_full_name [get_property $clock sources]]
-  foreach edge {rise fall} {
-    foreach end [find_timing_paths -rise_from $clock -${edge}_to $outputs -path_delay max \
-      -group_path_count [expr {[llength $outputs] + 1}] -endpoint_path_count 1] {
-      set name [get_full_name [get_property $end endpoint]]
-      set arrival [get_property [lindex [get_property $end points] end] arrival]
-      puts $figures "arrival $name $clock_port $edge [format %.5f $arrival]"
+  foreach min_max {max min} {
+    foreach edge {rise fall} {
+      foreach end [find_timing_paths -rise_from $clock -${edge}_to $outputs -path_delay $min_max \
+        -group_path_count [expr {[llength $outputs] + 1}] -endpoint_path_count 1] {
+        set name [get_full_name [get_property $end endpoint]]
+        set arrival [get_property [lindex [get_property $end points] end] arrival]
+        puts $figures "arrival $name $clock_port $min_max $edge [format %.5f $arrival]"
+      }
     }
   }
 }

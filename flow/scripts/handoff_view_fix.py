@@ -8,6 +8,12 @@ from pathlib import Path
 
 TABLES = ("cell_rise", "rise_transition", "cell_fall", "fall_transition")
 EDGES = {"cell_rise": "rise", "rise_transition": "rise", "cell_fall": "fall", "fall_transition": "fall"}
+
+# The earliest arrivals go into a second group with an sdf_cond of its own.
+# OpenSTA reads groups that share related pin, timing type, when and sdf_cond
+# as one arc with the first group's tables. The view is never annotated from
+# SDF, so the condition names nothing else.
+EARLY_CONDITION = "early"
 LOAD_TOLERANCE = 0.01
 
 
@@ -87,10 +93,10 @@ def read_figures(path):
                 raise ValueError
             elif words[0] == "load" and len(words) == 4:
                 loads[words[1]] = (float(words[2]), float(words[3]))
-            elif words[0] == "slew" and len(words) == 4:
-                slews[words[1], words[2]] = float(words[3])
-            elif words[0] == "arrival" and len(words) == 5:
-                arrivals[words[1], words[2], words[3]] = float(words[4])
+            elif words[0] == "slew" and len(words) == 5:
+                slews[words[1], words[2], words[3]] = float(words[4])
+            elif words[0] == "arrival" and len(words) == 6:
+                arrivals[words[1], words[2], words[3], words[4]] = float(words[5])
             else:
                 raise ValueError
         except (ValueError, IndexError):
@@ -100,12 +106,14 @@ def read_figures(path):
     return loads, slews, arrivals
 
 
-def timing_group(related, tables, shifts, indent):
+def timing_group(related, tables, shifts, min_max, indent):
     lines = [f"{indent}timing() {{", f'{indent}  related_pin : "{related}";',
              f"{indent}  timing_type : rising_edge;"]
+    if min_max == "min":
+        lines.append(f'{indent}  sdf_cond : "{EARLY_CONDITION}";')
     for name in TABLES:
         template, index, values = tables[name]
-        values = [value + shifts[name] for value in values]
+        values = [value + shifts[min_max, name] for value in values]
         lines += [f"{indent}  {name}({template}) {{",
                   f'{indent}    index_1("{", ".join(f"{value:.5f}" for value in index)}");',
                   f'{indent}    values("{",".join(f"{value:.5f}" for value in values)}");',
@@ -115,7 +123,7 @@ def timing_group(related, tables, shifts, indent):
 
 
 def fix_pin(body, pin, load, slews, arrivals, used):
-    """The pin's body with its clock-to-output tables set to the block's latest arrivals."""
+    """The pin's body with its clock-to-output tables set to the block's port figures."""
     match = re.search(r"capacitance\s*:\s*([-\d.eE+]+)\s*;", body)
     if not match:
         raise ViewError(f"pin {pin}: no capacitance")
@@ -138,6 +146,8 @@ def fix_pin(body, pin, load, slews, arrivals, used):
         if related in related_pins:
             raise ViewError(f"pin {pin}: two groups from {related}")
         related_pins.append(related)
+        if re.search(r"\b(sdf_cond|when)\b", text):
+            raise ViewError(f"pin {pin}: conditional group from {related}")
         tables = {name: read_table(text, name, pin) for name in TABLES}
 
         shifts = {}
@@ -145,20 +155,25 @@ def fix_pin(body, pin, load, slews, arrivals, used):
             _, index, values = tables[name]
             edge = EDGES[name]
             at_load = lookup(index, values, total)
-            if name.startswith("cell"):
-                key = (pin, related, edge)
-                if key not in arrivals:
-                    raise ViewError(f"pin {pin}: no {edge} arrival from {related} in the block")
-                used.add(key)
-                shifts[name] = arrivals[key] - at_load
-            else:
-                if (pin, edge) not in slews:
-                    raise ViewError(f"pin {pin}: no {edge} slew in the block")
-                shifts[name] = slews[pin, edge] - at_load
-                if min(values) + shifts[name] <= 0:
-                    raise ViewError(f"pin {pin}: {name} would fall to zero or below")
+            for min_max in ("max", "min"):
+                if name.startswith("cell"):
+                    key = (pin, related, min_max, edge)
+                    if key not in arrivals:
+                        raise ViewError(f"pin {pin}: no {min_max} {edge} arrival from {related} in the block")
+                    used.add(key)
+                    shifts[min_max, name] = arrivals[key] - at_load
+                else:
+                    if (pin, min_max, edge) not in slews:
+                        raise ViewError(f"pin {pin}: no {min_max} {edge} slew in the block")
+                    shifts[min_max, name] = slews[pin, min_max, edge] - at_load
+                    if min(values) + shifts[min_max, name] <= 0:
+                        raise ViewError(f"pin {pin}: {name} would fall to zero or below")
+            if name.startswith("cell") and shifts["min", name] > shifts["max", name]:
+                raise ViewError(f"pin {pin}: min {name} from {related} above its max")
         indent = re.search(r"([ \t]*)$", body[:start]).group(1)
-        pieces += [body[position:start], timing_group(related, tables, shifts, indent).lstrip()]
+        pieces += [body[position:start],
+                   timing_group(related, tables, shifts, "max", indent).lstrip() + "\n"
+                   + timing_group(related, tables, shifts, "min", indent)]
         position = end
     pieces.append(body[position:])
     return "".join(pieces)
@@ -199,7 +214,7 @@ def fix_view(view, figures):
     part = view.with_name(view.name + ".part")
     part.write_text(text[:cell_start] + "".join(pieces) + text[cell_end:])
     part.replace(view)
-    return len(outputs), len(used) // 2
+    return len(outputs), len(used) // 4
 
 
 def main():
