@@ -245,9 +245,9 @@ block lies within 20 um of one, and closer in the sequencer, the registers
 and the BIST controller. None sits within 5 um of a macro, where it would
 narrow the routing channels.
 
-The spare flops' clock pins are on the nearest leaf net of the clock that
-the registers around them use, so a change needs no clock wiring and the
-tree stays as it was timed. Their ``SE``, ``SI`` and ``D`` pins are tied
+The spare flops are sinks of the clock tree of the registers around them,
+put on their clock before the tree was built, so a change needs no clock
+wiring and the tree stays as it was timed. Their ``SE``, ``SI`` and ``D`` pins are tied
 low, and they are in no scan chain. A flop that a change takes into use
 therefore stays out of scan, and its ``QN`` is the inverse of what it
 captures.
@@ -323,6 +323,26 @@ we compared about 19 ps slower (385 ps against 366 ps from ``clk`` to
 loads of the block's sign-off, because they are meant for timing the block's
 netlist with its SPEF.
 
+The views carry no on-chip variation. They are written from the block's
+constraints without ``set_timing_derate``, as they are without the input
+drivers, so the chip derates the views' arcs with its own
+``set_timing_derate``, ``-cell_check`` included for the setup and hold arcs
+of the inputs. Without it, input setup comes out 10 to 44 ps and hold 10 to
+20 ps better than inside the block. Each output has two clock-to-output arcs
+from its clock pin. The first holds the latest path and is the one that max
+analysis reads. The second, marked ``sdf_cond : "early"``, holds the
+earliest path for min analysis. Both include the routed wire from the output
+buffer to the port, which ``write_timing_model`` leaves out, and at the
+4 fF that the block's constraints put on every output their delay and
+transition are the routed block's arrival and slew at the port with its
+SPEF. Away from that load they follow the buffer's lumped-load slope, which
+understates the wire's share when a long output (``egr_data[68]``, say)
+drives more than 4 fF. ``make own-checks`` reads each view in a one-cell
+top and the routed block with its SPEF under the same constraints, and
+holds the worst slack and output arrival of every port group to within
+5 ps of each other. A second check holds the LEF abstract's size and every
+pin's name, direction, layer and shapes to the routed block.
+
 Each SDC is written from the mode's constraints after the SPEF has been
 read. Its clocks are propagated, and every input and output delay carries a
 ``-reference_pin`` on the clock pin of one of the block's registers, so the
@@ -352,7 +372,9 @@ Open items
 - Hold at the fast corner has about 9 ps of margin inside the block. No flat
   timing of a chip with this block has been run, so the chip should time the
   block flat with its netlist and SPEF at the fast corner.
-- Nothing at a higher level has read the hand-off views yet.
+- Nothing at a higher level has read the hand-off views yet. The block's
+  own checks read them against the routed block at the constraints' loads
+  only.
 
 Figures of release 1.1: commit 86ef720 (RTL of commit da2015a), from its
 release run on a clean checkout (run record "Release 1.1"). Release 1.0

@@ -178,10 +178,12 @@ result [expr {[llength $misplaced] == 0}] pins "$checked pins, misplaced: [expr 
 
 # Scan flops and chains
 # Chains are followed from scan_in through buffers and flops to scan_out.
+# Spare flops stay out of scan, with their scan pins tied low.
 set flops {}
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDF* $master]} {
     dict set flops [$inst getName] $inst
   } elseif {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
@@ -258,6 +260,7 @@ foreach load [loads_through_buffers [[$block findBTerm scan_en] getNet]] {
 set unreached 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDF* $master] || [string match ICG* $master]} {
     if {![dict exists $enable_loads [$inst getName]]} { incr unreached }
   }

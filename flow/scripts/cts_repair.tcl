@@ -66,50 +66,20 @@ dict for {key iterms} $macro_pins {
 }
 global_connect
 
-# Spare flop clock pins
-# Each spare flop goes on the nearest leaf net of the clock that the
-# registers around its group use. The small AXI tree names its leaf nets
-# clknet_N_M__leaf_*. A metal-only change then needs no clock
-# wiring, and the flop adds one pin to a leaf that the tree has built.
-source [file dirname [info script]]/clock_port.tcl
-set leaf_nets {}
-foreach net [$block getNets] {
-  if {![string match clknet_*leaf_* [$net getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set input [[$iterm getInst] findITerm A]
-    if {$input eq "NULL"} continue
-    lassign [$iterm getAvgXY] found leaf_x leaf_y
-    lappend leaf_nets [list $net [clock_port $input] $leaf_x $leaf_y]
-  }
-}
+# Spare flops
+# The tree builder has put each spare flop on a leaf net of its clock. They
+# take dont_touch now, as the other spares did after placement.
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match spare_*_flop_* [$inst getName]]} continue
-  set property [odb::dbStringProperty_find $inst spare_clock]
-  set clock [expr {$property eq "NULL" ? "" : [$property getValue]}]
-  set clock_pin [$inst findITerm CLK]
-  lassign [$clock_pin getAvgXY] found x y
-  set best ""
-  set best_distance inf
-  foreach leaf $leaf_nets {
-    lassign $leaf net port leaf_x leaf_y
-    if {$port ne $clock} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
-    }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || ![string match clknet_*leaf_* [$net getName]]} {
+    utl::error FLW 973 "spare flop [$inst getName] is on no leaf clock net"
   }
-  if {$best eq ""} {
-    utl::error FLW 972 "no leaf net of clock '$clock' for [$inst getName]"
-  }
-  $inst setDoNotTouch 0
-  $clock_pin connect $best
   $inst setDoNotTouch 1
   incr spare_flops
 }
-utl::info FLW 973 "$spare_flops spare flops on leaf nets"
+utl::info FLW 974 "$spare_flops spare flops on leaf clock nets"
 
 # Constraints with the built tree
 # With clock_tree_built set, the port delays count from the registers' mean

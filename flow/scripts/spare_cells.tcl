@@ -150,9 +150,10 @@ foreach pass_region {bist registers sequencer engine merge ingress top} {
 
 # Groups
 # Cells are laid side by side on two rows about the site and made legal by
-# detailed placement. The flops' clock pins stay open here, because the tree
-# builder can't connect a dont_touch cell. The post-tree hook puts them on
-# the nearest leaf net of their clock.
+# detailed placement. The flops go on the clock port net of the registers
+# around them, so the tree builder takes them in as sinks and a change needs
+# no clock wiring. They take dont_touch only after the tree, because the
+# tree builder can't connect a dont_touch cell.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set counts {}
 set spare_area 0
@@ -173,7 +174,11 @@ foreach site $sites {
         $iterm connect $tie_net
       }
       if {$kind eq "flop"} {
-        odb::dbStringProperty_create $inst spare_clock $clock
+        set clock_term [$block findBTerm $clock]
+        if {$clock eq "" || $clock_term eq "NULL"} {
+          utl::error FLW 972 "no clock port for the flops of $name"
+        }
+        [$inst findITerm CLK] connect [$clock_term getNet]
       }
       lappend members $inst
       dict incr counts $region,$master_name
@@ -212,10 +217,12 @@ foreach key [lsort [dict keys $counts]] {
 
 # Supplies, then dont_touch
 # global_connect skips dont_touch cells, so the spares take their supply pins
-# first.
+# first. The flops wait for the tree.
 source [file dirname [info script]]/supply_connect.tcl
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+  if {[string match spare_* [$inst getName]] && ![string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 foreach net [$block getNets] {
   if {[string match spare_* [$net getName]]} { $net setDoNotTouch 1 }

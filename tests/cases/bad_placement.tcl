@@ -30,7 +30,7 @@ foreach bpin [[$block findBTerm {ing_data[5]}] getBPins] {
 
 # A chain cut at one flop
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     [$inst findITerm SI] disconnect
     break
   }

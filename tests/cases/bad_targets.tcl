@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 
 # A chain cut at one flop
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     [$inst findITerm SI] disconnect
     break
   }
