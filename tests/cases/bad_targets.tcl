@@ -16,7 +16,8 @@ foreach bpin [[$block findBTerm {egr_data[7]}] getBPins] {
 set count 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(\w+)_ASAP7_75t_L$} $name -> base] || [string match TAP* $base] || [string match FILL* $base]} continue
+  if {![regexp {^(\w+)_ASAP7_75t_L$} $name -> base] || [string match TAP* $base] || [string match FILL* $base]
+      || [$inst isDoNotTouch]} continue
   incr count
   if {$count % 5 > 1} continue
   set twin [$db findMaster ${base}_ASAP7_75t_SL]
@@ -110,16 +111,30 @@ close $file
 set ::env(CHAINS) $damaged_chains
 
 # Spare flops removed, and one spare gate's input taken off its tie net
+# The spares and their tie nets are dont_touch, and the database refuses to
+# remove or disconnect such cells and nets: the damage drops the attribute
+# for each edit and puts it back on what stays.
+proc touch_spare_nets {value} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_* [$net getName]]} { $net setDoNotTouch $value }
+  }
+}
+touch_spare_nets 0
 foreach inst [$block getInsts] {
-  if {[string match spare_*_flop_* [$inst getName]]} { odb::dbInst_destroy $inst }
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
 }
 foreach inst [$block getInsts] {
   if {[string match spare_*_nand2_0 [$inst getName]]} {
     $inst setDoNotTouch 0
     [$inst findITerm A] disconnect
+    $inst setDoNotTouch 1
     break
   }
 }
+touch_spare_nets 1
 
 # Three delay cells at the AXI clock root
 set axi_net [[$block findBTerm aclk] getNet]
