@@ -327,8 +327,9 @@ The views carry no on-chip variation. They are written from the block's
 constraints without ``set_timing_derate``, as they are without the input
 drivers, so the chip derates the views' arcs with its own
 ``set_timing_derate``, ``-cell_check`` included for the setup and hold arcs
-of the inputs. Without it, input setup comes out 10 to 44 ps and hold 10 to
-20 ps better than inside the block. Each output has two clock-to-output arcs
+of the inputs. On an earlier routed database of this block, the input setup slack read
+without the derates came out 10 to 44 ps and the hold slack 10 to 20 ps
+better than with them. Each output has two clock-to-output arcs
 from its clock pin. The first holds the latest path and is the one that max
 analysis reads. The second, marked ``sdf_cond : "early"``, holds the
 earliest path for min analysis. Both include the routed wire from the output
@@ -374,12 +375,16 @@ Open items
   block flat with its netlist and SPEF at the fast corner.
 - Nothing at a higher level has read the hand-off views yet. The block's
   own checks read them against the routed block at the constraints' loads
-  only.
+  and without on-chip variation only.
+- No metal-only change has been made with the spare cells yet.
 
-Figures of release 1.1: commit 86ef720 (RTL of commit da2015a), from its
-release run on a clean checkout (run record "Release 1.1"). Release 1.0
-(commit 69d9b75) had setup +20.6 ps, hold +3.50 ps at FF and 102.4 mW
-(run record "Release 1.0").
+Figures of release 1.2: commit c7a43fb (RTL of commit da2015a), from its
+release run on a clean checkout (run record "Release 1.2"). Release 1.1
+(commit 86ef720) had setup +24.1 ps, hold +9.01 ps at FF, the AXI tree
+8.3 ps (SS) and 9.6 ps (FF) ahead of the core tree, no spare cells and
+102.3 mW (run record "Release 1.1"); release 1.0 (commit 69d9b75) had
+setup +20.6 ps, hold +3.50 ps at FF and 102.4 mW (run record "Release
+1.0").
 
 .. list-table::
    :header-rows: 1
@@ -388,14 +393,16 @@ release run on a clean checkout (run record "Release 1.1"). Release 1.0
    * - figure
      - value
    * - setup WNS at SS, ``func`` and ``mbist``
-     - +24.1 ps
+     - +41.4 ps
    * - hold WNS at FF, every mode
-     - +9.01 ps
+     - +9.00 ps
    * - static IR drop from the bumps, VDD and VSS
-     - 1.72% and 1.72%
+     - 1.73% and 1.72%
    * - mean insertion delay of ``core_clk``, slow and fast
-     - 313.0 ps and 187.9 ps
+     - 315.3 ps and 190.0 ps
    * - mean insertion delay of ``axi_clk``, slow and fast
-     - 304.6 ps and 178.3 ps
+     - 317.5 ps and 186.4 ps
+   * - spare groups; spare and tie cells
+     - 70; 770 and 70
    * - power at the workload (estimate)
-     - 102.3 mW
+     - 102.6 mW

@@ -170,3 +170,44 @@ Runs
      - 0
      - 0
      - 8,004 um2 of cells, 56.0% utilization
+   * - register-to-register hold cells, tree stage again on the release
+       1.0 and 1.1 placements (r2r-hold.rst)
+     - 86ef720
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - release 1.2 candidate, clean checkout, ``make signoff``; stopped in
+       detailed routing when the machine was restarted (release-1.2.rst)
+     - a7a7d81
+     - detailed route
+     - +15.03 (after the tree)
+     - not read
+     - +6.79 (after the tree)
+     - 0
+     - not run
+     - not read
+   * - release 1.2 candidate, clean checkout, ``make signoff`` and
+       ``--release`` on a new machine (release-1.2.rst)
+     - a7a7d81
+     - GDS, SIGNOFF PASS in both; ``make signoff`` status 2 from the
+       targets bad-input case
+     - +41.4
+     - 0
+     - +9.00 (FF)
+     - 0
+     - 0
+     - 8,076 um2 of cells, 56.4% utilization
+   * - release 1.2, clean checkout, ``make signoff`` and ``--release`` (release-1.2.rst)
+     - c7a43fb
+     - GDS, SIGNOFF PASS in both, ``make signoff`` status 0, own scripts
+       pass, 2,869 hold cells, 70 spare groups
+     - +41.4
+     - 0
+     - +9.00 (FF)
+     - 0
+     - 0
+     - 8,076 um2 of cells, 56.4% utilization
