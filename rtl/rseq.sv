@@ -1,7 +1,9 @@
-// Jambi-RSEQ risk sequencer. We register both resets once in their own clocks
-// and connect the time base, the eight ingress lanes, the merge tree, the risk
-// engine and the sequencer, with the AXI slave, the registers and the memory
-// BIST beside them. Scan chains are stitched after synthesis.
+// Jambi-RSEQ risk sequencer. We register both resets once in their own clocks;
+// only the port handshake flops also read the reset pins, so that ready and
+// valid fall at the first edge that samples a reset low. We connect the time
+// base, the eight ingress lanes, the merge tree, the risk engine and the
+// sequencer, with the AXI slave, the registers and the memory BIST beside
+// them. Scan chains are stitched after synthesis.
 module rseq
   import rseq_pkg::*;
 #(
@@ -98,6 +100,7 @@ module rseq
     ) u_ingress (
       .clk(clk),
       .rst_n(core_rst_n_q),
+      .rst_n_pin(rst_n),
       .clear(clear),
       .enable(enable),
       .admit(admit),
@@ -239,6 +242,7 @@ module rseq
   rseq_sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n_q),
+    .rst_n_pin(rst_n),
     .clear(clear),
     .order_issued(order_issued),
     .issue_ok(issue_ok),
@@ -270,6 +274,7 @@ module rseq
   rseq_axi_slave u_axi (
     .aclk(aclk),
     .rst_n(axi_rst_n_q),
+    .rst_n_pin(axi_aresetn),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),

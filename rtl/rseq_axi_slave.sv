@@ -1,10 +1,14 @@
 // AXI4-Lite slave in the aclk domain. We take one access at a time, the read
 // first when both are offered, and pass it to the core registers as a
 // four-phase level handshake, since a one-cycle core pulse can fall between
-// two aclk edges. While the core is in reset we answer SLVERR ourselves.
+// two aclk edges. While the core is in reset we answer SLVERR ourselves. The
+// ready and response valid flops also read the reset pin, so that they fall at
+// the first edge that samples axi_aresetn low, one cycle before the registered
+// reset clears the rest.
 module rseq_axi_slave (
   input  logic aclk,
   input  logic rst_n,
+  input  logic rst_n_pin,
   input  logic axi_awvalid,
   output logic axi_awready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -129,6 +133,13 @@ module rseq_axi_slave (
           end
         end
       endcase
+      if (!rst_n_pin) begin
+        axi_awready <= 1'b0;
+        axi_wready <= 1'b0;
+        axi_arready <= 1'b0;
+        axi_bvalid <= 1'b0;
+        axi_rvalid <= 1'b0;
+      end
     end
   end
 

@@ -4,7 +4,9 @@
 // and an entry skips the ring straight into the leaf buffer when nothing older
 // is in the ring or in flight. Ready is decided a cycle ahead from flops, for the
 // epoch that the next cycle will show, and counts the current cycle as an
-// acceptance.
+// acceptance. Ready also reads the reset pin, so that it falls at the first
+// edge that samples the reset low, one cycle before the registered reset
+// clears the lane.
 module rseq_ingress
   import rseq_pkg::*;
 #(
@@ -12,6 +14,7 @@ module rseq_ingress
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_n_pin,
   input  logic clear,
   input  logic enable,
   input  logic admit,
@@ -170,7 +173,7 @@ module rseq_ingress
       ready_last_q <= 1'b0;
     end else begin
       epoch_count_q <= epoch_count_next;
-      ready_q <= enable && tb_valid && admit && cap_ok;
+      ready_q <= rst_n_pin && enable && tb_valid && admit && cap_ok;
       ready_last_q <= ready_q;
     end
   end

@@ -3,12 +3,14 @@
 // buffer is empty. The sequence number is the count of decisions taken at the
 // egress, so the word at the egress register always carries the next number.
 // We count the orders between issue and egress and let the engine issue only
-// while every one of them still has a place here.
+// while every one of them still has a place here. egr_valid also reads the
+// reset pin, so that it falls at the first edge that samples the reset low.
 module rseq_sequencer
   import rseq_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_n_pin,
   input  logic clear,
   input  logic order_issued,
   output logic issue_ok,
@@ -89,7 +91,7 @@ module rseq_sequencer
   logic [31:0] sequence_number;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear)
+    if (!rst_n || !rst_n_pin || clear)
       egr_valid <= 1'b0;
     else if (free)
       egr_valid <= pop || bypass;

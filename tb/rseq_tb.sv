@@ -229,6 +229,8 @@ module rseq_tb;
   longint      core_reset_at = -1;
   longint      core_reset_begun = -1;
   int          core_reset_length = 0;
+  int          resets_met_ready = 0;
+  int          resets_met_valid = 0;
 
   offer_t      port_queue[PORTS][$];
   offer_t      offered[PORTS];
@@ -358,8 +360,11 @@ module rseq_tb;
     end
   endfunction
 
-  // The design registers rst_n once, so its outputs obey the reset from the
-  // third low sample on. Handshakes in the first two still count.
+  // A handshake at the edge that first samples rst_n low still counts, and the
+  // order or decision it moves is lost or taken with the rest. From the cycle
+  // after that edge ing_ready and egr_valid are low. The model forgets the
+  // block's contents at the third low sample, when the registered reset has
+  // cleared them.
   function automatic void core_reset_acted();
     model.core_reset();
     note_model();
@@ -548,8 +553,8 @@ module rseq_tb;
     int        all_older = model.held_before(epoch, 2);
     int        next_older = model.held_before(epoch, 1);
     bit        last_cycles = time_base[7:0] >= 8'd254;
-    bit        window = core_low == 1 || core_low == 2;
-    bit        stopped = core_low >= 3 || first_after_core_reset;
+    bit        window = core_low == 1;
+    bit        stopped = core_low >= 2 || first_after_core_reset;
     bit        enable_on = shadow_enable_known && shadow_enable && !ctrl_writing;
     bit        enable_off = shadow_enable_known && !shadow_enable && !ctrl_writing && cycle > ctrl_answer_cycle + 4;
     int        cap_low = cap_lower(epoch);
@@ -558,6 +563,7 @@ module rseq_tb;
                        (last_cycles && next_older > 0);
 
     if (ing_valid != 8'hFF || other) all_valid_since = cycle + 1;
+    if (window && ing_ready !== 8'h00) resets_met_ready++;
     for (int p = 0; p < PORTS; p++) begin
       bit     taken = ing_valid[p] && ing_ready[p] === 1'b1;
       bit     blocked;
@@ -579,7 +585,7 @@ module rseq_tb;
         error($sformatf("port %0d ready low with no cause (epoch 0x%0h cycle %0d of it, %0d accepted)",
                         p, epoch, time_base[7:0], model.port_count[p]), "ready low");
       if ((stopped || cycle == core_released + 1) && ing_ready[p] !== 1'b0)
-        error($sformatf("port %0d ready high during the core reset or in the two cycles after it", p));
+        error($sformatf("port %0d ready high after the edge that sampled rst_n low, or in the two cycles after its release", p));
       if (bist_running && ing_ready[p] !== 1'b0) error($sformatf("port %0d ready high during a memory BIST run", p));
 
       if (!taken) continue;
@@ -618,13 +624,14 @@ module rseq_tb;
   function automatic void egress_sample();
     bit [95:0] expected;
     order_t    next;
-    bit        window = core_low == 1 || core_low == 2;
+    bit        window = core_low == 1;
     bit        fresh;
 
     egress_taken = 0;
     egress_new_clear = path_clear;
-    if (core_low >= 3 || first_after_core_reset) begin
-      if (egr_valid !== 1'b0) error("egr_valid high during the core reset or in the first cycle after it");
+    if (window && egr_valid === 1'b1) resets_met_valid++;
+    if (core_low >= 2 || first_after_core_reset) begin
+      if (egr_valid !== 1'b0) error("egr_valid high after the edge that sampled rst_n low, or in the first cycle after its release");
       egress_waiting = 0;
       path_clear = 1;
       return;
@@ -833,6 +840,7 @@ module rseq_tb;
   bit          axi_reset_with_core = 0;
   interval_t   axi_resets[$];
   int          axi_delay_max = 3;
+  int          axi_resets_met[5] = '{default: 0};
 
   bit          write_go = 0;
   bit          write_busy = 0;
@@ -914,10 +922,23 @@ module rseq_tb;
     end
     if (!axi_judging) return;
 
-    if (axi_low >= 3) begin
+    // A handshake at the edge that first samples axi_aresetn low still counts,
+    // and the access it belongs to is cut. From the next aclk cycle on, the
+    // slave's ready and response valid outputs are low. The bench lowers
+    // BREADY and RREADY with the reset, so a response shown at the first low
+    // sample is one held by the master.
+    if (axi_low == 1) begin
+      if (axi_awready === 1'b1) axi_resets_met[0]++;
+      if (axi_wready === 1'b1) axi_resets_met[1]++;
+      if (axi_arready === 1'b1) axi_resets_met[2]++;
+      if (axi_bvalid === 1'b1) axi_resets_met[3]++;
+      if (axi_rvalid === 1'b1) axi_resets_met[4]++;
+    end
+    if (axi_low >= 2) begin
       if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
           axi_rvalid !== 1'b0)
-        error("AXI ready or response valid high during the AXI reset");
+        error($sformatf("AXI ready or response valid high after the edge that sampled axi_aresetn low (%0d low samples)",
+                        axi_low));
       bvalid_waiting = 0;
       rvalid_waiting = 0;
       return;
@@ -2874,6 +2895,8 @@ module rseq_tb;
       access_after_reset(0);
       after_core_reset(8);
       wait_cycles(300);
+      $display("core resets that met ing_ready high %0d, egr_valid high %0d", resets_met_ready, resets_met_valid);
+      if (resets_met_ready == 0 || resets_met_valid == 0) error("no core reset met ing_ready or egr_valid high");
       drain();
       check_counters();
     endtask
@@ -2939,6 +2962,34 @@ module rseq_tb;
           wait_cycles(random_range(20, 120));
         end
       end
+
+      // a write response and a read response held by a low BREADY or RREADY when the AXI reset comes
+      for (int kind = 0; kind < 2; kind++) begin
+        int waited;
+        waited = 0;
+        while (write_busy || write_go || read_busy || read_go) @(posedge aclk);
+        if (kind == 0) begin
+          request_write(REG_TBL_WDATA_LO, 32'hB0B0_0000, 4'hF);
+          write_response_delay = 1 << 30;
+        end
+        else begin
+          request_read(REG_STATUS);
+          read_response_delay = 1 << 30;
+        end
+        do begin
+          @(posedge aclk);
+          waited++;
+        end while ((kind == 0 ? axi_bvalid : axi_rvalid) !== 1'b1 && waited < 1000);
+        if (waited >= 1000) error($sformatf("no %s response to hold at the AXI reset", kind == 0 ? "write" : "read"));
+        repeat (random_range(0, 3)) @(posedge aclk);
+        axi_reset_pulse(4);
+        if (kind == 0) shadow_stale = 1;
+        wait_cycles(random_range(20, 60));
+      end
+      $display("AXI resets that met AWREADY %0d, WREADY %0d, ARREADY %0d, BVALID %0d, RVALID %0d high",
+               axi_resets_met[0], axi_resets_met[1], axi_resets_met[2], axi_resets_met[3], axi_resets_met[4]);
+      foreach (axi_resets_met[i])
+        if (axi_resets_met[i] == 0) error("an AXI ready or response valid output was never high at an AXI reset");
 
       // a table access waiting for a slot when the AXI reset comes must not answer the next one
       // At saturation the running window is full, so an access waits for the first capped one.
