@@ -219,9 +219,9 @@ when any of the following holds:
 
 At saturation the last entries of epoch n-2 are still in the tree when epoch
 n opens, so the last condition holds every port low for the first 8 cycles
-of every epoch. Ready for the first cycles of an epoch is decided in the last
-2 cycles of the epoch before, so no descriptor of epoch n is accepted in that
-time. The 32 descriptors of a port still fit easily in the rest of the epoch.
+of every epoch. Ready for the first 2 cycles of epoch n is decided in the last
+2 cycles of epoch n-1 for epoch n, so the hold applies from the first cycle of
+epoch n. The 32 descriptors of a port still fit easily in the rest of the epoch.
 A lane never holds more than two epochs of 32 entries, so its ring of
 64 entries cannot overflow. Ready rises at most 3 cycles after each of these
 conditions ends, and at the earliest 2 cycles after the first ``time_base``
@@ -244,8 +244,8 @@ The lag is the number of scheduled slots that have passed, less the
 decisions taken at the egress (``egr_valid`` and ``egr_ready`` high) and the
 table accesses that took free slots. It is 0 when the egress keeps to the
 schedule and below 0 while it runs ahead, which is normal (by 3 slots at
-saturation). It goes above 0 only through egress backpressure, and a
-decision that waits in the egress buffer counts as late. The lag counts
+saturation). It goes above 0 through egress backpressure and through table
+accesses made while ``CTRL.ENABLE`` is 0, and a decision that waits in the egress buffer counts as late. The lag counts
 slots, not the decisions still due, because at saturation the last decisions
 of epoch n-1 are always still due about 12 cycles into epoch n+1.
 ``ADMISSION.LAG`` shows the lag while it is above 0, and stays at 2,047 for
@@ -306,8 +306,8 @@ Examples at saturation, with every port offering all the time:
   decisions of the epochs after the stall come 32, 32, 16 and then 12 cycles
   after their closes. Every window of an epoch at 30 gives 16 slots to the
   recovery, or 8 under continuous table traffic, so a lag of L - 3 is gone
-  after (L - 3) / 16 capped epochs, rounded up, or (L - 3) / 8 under table
-  traffic, after which the caps are 32 again.
+  after (L - 3) / 16 capped epochs, rounded up, after which the caps are 32
+  again, or after at most (L - 3) / 8 under table traffic.
 - During a long egress stall the tree fills and ready stays low. Table
   accesses are granted at once, because the root issues no order, and each
   is answered while the engine is otherwise idle.
@@ -515,7 +515,9 @@ Register map
 Registers are 32 bits wide, at word addresses. Reads of undefined bits return
 0. An address that the table does not list answers SLVERR. Writes honour
 ``WSTRB`` byte by byte on read-write registers. A command register acts on any
-write whose ``WSTRB[0]`` is set, and ignores other writes.
+write whose ``WSTRB[0]`` is set, and ignores other writes. Writes to RO
+registers and command writes without ``WSTRB[0]`` are answered OKAY and change
+nothing, and a read of ``TBL_CMD`` returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -554,11 +556,12 @@ write whose ``WSTRB[0]`` is set, and ignores other writes.
    * - 0x024
      - ``DECISIONS``
      - RO
-     - decisions issued since the core reset
+     - decisions taken at the egress since the core reset
    * - 0x028
      - ``REJECTS``
      - RO
-     - decisions with a non-zero code since the core reset
+     - decisions with a non-zero code taken at the egress since the core
+       reset
    * - 0x02C
      - ``CLOSES``
      - RO
@@ -580,7 +583,9 @@ write whose ``WSTRB[0]`` is set, and ignores other writes.
      - ``TBL_INDEX``
      - RW
      - bits 8:0 entry index, bits 17:16 table (0 account state, 1 limits, 2
-       reference price)
+       reference price); table 3 is refused (a ``TBL_CMD`` write naming it
+       answers SLVERR and does nothing); reference price accesses ignore
+       bit 8 of the index
    * - 0x044
      - ``TBL_WDATA_LO``
      - RW
@@ -693,7 +698,9 @@ macro through it. A run is started from the ``bist_start`` pin or from
 A start is accepted only when all of the following hold:
 
 - ``CTRL.ENABLE`` is 0 and has been 0 for at least 3 cycles, because an order
-  can still be accepted in the 2 cycles after it falls;
+  can still be accepted in the 2 cycles after it falls. A start acted on from
+  the first cycle of the response of the ``CTRL`` write that cleared
+  ``ENABLE`` is not refused for ``ENABLE``;
 - no order is inside the block (``STATUS.IDLE`` is 1);
 - no table access is in progress and no write to ``CTRL`` or ``TBL_CMD`` is
   being acted on in the same cycle;
@@ -1013,15 +1020,20 @@ other domain running.
      - 8 ``clk`` cycles
      - clears every core register: ``CTRL`` (the engine is disabled), the
        counters, the time base, the rings, the merge tree, the engine, the
-       sequence number and the egress; ``ing_ready`` and ``egr_valid`` are low
-       while it is asserted. Decisions inside the block are lost. A BIST run
+       sequence number and the egress. ``ing_ready`` and ``egr_valid`` fall
+       at the first ``clk`` edge that samples ``rst_n`` low and stay low
+       while it is asserted; a descriptor taken at that edge belongs to the
+       orders inside the block and is lost with them. Decisions inside the
+       block are lost. A BIST run
        stops, and ``bist_done`` and ``bist_pass`` fall. An AXI access in
        progress is answered SLVERR.
    * - ``axi_aresetn``
      - 4 ``aclk`` cycles
      - clears the AXI slave: no response is pending afterwards, and
-       ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are low
-       while it is asserted. Order traffic and every setting are untouched. A
+       ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` fall at
+       the first ``aclk`` edge that samples ``axi_aresetn`` low and stay low
+       while it is asserted; an access whose handshake comes at that edge is
+       cut with the rest. Order traffic and every setting are untouched. A
        table access already passed to the core finishes in the engine, but
        its answer is dropped, and the slave takes no new access until it has
        finished.
@@ -1031,16 +1043,20 @@ other domain running.
 
 The first cycle after each reset:
 
-- After ``rst_n``: ``ing_ready`` is low. The first ``time_base`` value
-  sampled sets the open epoch without a close, and ready can rise only after
-  that and after software sets ``ENABLE``. An AXI access whose address
+- After ``rst_n``: ``ing_ready`` is low. The ``time_base`` value of the
+  second cycle with ``rst_n`` high is the first one sampled, and it sets the
+  open epoch without a close. Ready can rise only after that and after
+  software sets ``ENABLE``. An AXI access whose address
   handshake comes within 4 ``clk`` cycles after ``rst_n`` rises is answered
   either SLVERR with no effect or OKAY with its effect; later accesses are
   served normally. An AXI access that reaches the slave while ``rst_n`` is low
   is answered SLVERR with no effect.
 - After ``axi_aresetn``: the slave may hold ``AWREADY`` and ``ARREADY`` low
-  for a few cycles while an old table access finishes, then serves the access
-  normally. No access is ever answered with another access's data.
+  until an old table access has finished in the engine, which takes as long
+  as that access waits for its slot (see `Engine slots and the port cap`_),
+  then serves the access normally. No access is ever answered with another
+  access's data. A register write whose address and data were taken before
+  ``axi_aresetn`` fell may or may not take effect.
 
 A descriptor offered in the first cycle after either reset is not accepted
 if ready is low, and waits.
@@ -1051,8 +1067,6 @@ unchanged.
 RTL freeze
 ----------
 
-The RTL was first frozen after the first whole sign-off pass, at commit
-e79faf4. The admission change that lets each port take 32 orders an epoch
-moved the freeze to commit da2015a, the RTL of the block that was built and
-signed off again after it. A later RTL change needs a reason from a report,
-a review or a failing test, named in its commit.
+The RTL is frozen at commit 55876ea, the RTL of release 1.3. A later RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit.

@@ -27,7 +27,10 @@ clock uncertainty of every path between the domains, in both directions, so
 a crossing that closes in the block also closes in the chip.
 
 Both resets are synchronous inputs, each registered once in its own domain
-before it fans out. Each side sees the other's reset as a registered flag:
+before it fans out. Only the port handshake flops also read the reset pin:
+``ing_ready``, ``egr_valid`` and the AXI slave's three ready and two response
+valid flops clear on the pin in their D logic, so they fall at the first edge
+that samples their reset low and stay driven from flops. Each side sees the other's reset as a registered flag:
 the AXI slave answers SLVERR while the core is in reset, and the core ignores
 requests while the AXI side is in reset. After an AXI reset, the core finishes
 a table access that it had already started without answering it, and keeps a
@@ -103,7 +106,8 @@ Units
 
 Every unit is in the core domain except the AXI slave. All core registers use
 the registered core reset, which is synchronous and active low inside the
-block (``rst_n`` on every unit below is that registered copy).
+block (``rst_n`` on every unit below is that registered copy); the port
+handshake flops read the pin as well.
 
 .. list-table::
    :header-rows: 1
