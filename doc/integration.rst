@@ -1,12 +1,13 @@
 Jambi-RSEQ integration notes
 ============================
 
-Jambi-RSEQ is delivered as one hardened block of 149.04 x 164.16 um; these
-notes describe release 1.1 (commit 86ef720). Chip integration receives its
-GDS, a LEF abstract, Liberty timing views at the slow, typical and fast
-corners, the final netlist, its SPEF, the SDC of each mode and the scan
-chain description. This page gives what the chip must
-provide around the block and what it can rely on. Ports, registers and
+Jambi-RSEQ is delivered as one hardened block of 149.472 x 164.16 um;
+these notes describe release 1.3 (commit 55876ea), whose views are handed
+over. Chip integration receives its GDS, a LEF abstract, Liberty timing
+views at the slow, typical and fast corners, the final netlist, its SPEF,
+the SDC of each mode, the scan chain description and the spare list. This
+page gives what the chip must provide around the block and what it can
+rely on. Ports, registers and
 behaviour are defined in the interface specification (Jambi-RSEQ interface).
 
 Clocks
@@ -60,8 +61,8 @@ rule was on the clock nets at the tree's build. Routed and extracted, the
 rule made the core tree's mean register arrival 17.9 ps (slow) and 10.4 ps
 (fast) earlier than the same block routed without it (run record "Hold
 cell recovery"). The scan chains are ordered after the tree is built, so
-that most scan hops join flops on one leaf buffer (9,360 of 11,560 in
-release 1.1).
+that most scan hops join flops on one leaf buffer (9,328 of 11,560 in
+release 1.3).
 
 Resets
 ------
@@ -82,15 +83,18 @@ its clock. Either can be asserted alone.
      - 8 ``clk`` cycles
      - clears the core: registers, counters, time base, rings, merge tree,
        engine, sequence number and egress. ``ing_ready`` and ``egr_valid``
-       are low while it is asserted, and the decisions inside the block are
-       lost. The tables keep their contents. A BIST run stops. The AXI side
+       fall at the first ``clk`` edge that samples ``rst_n`` low and stay low
+       while it is asserted. A descriptor taken at that edge is lost with the
+       orders inside the block, and the decisions inside are lost. The tables keep their contents. A BIST run stops. The AXI side
        keeps running and answers SLVERR to every access while the core is in
        reset.
    * - ``axi_aresetn``
      - 4 ``aclk`` cycles
-     - clears the AXI slave alone. Order traffic and every setting are
-       untouched, and a table access already passed to the core finishes
-       without an answer.
+     - clears the AXI slave alone. ``AWREADY``, ``WREADY``, ``ARREADY``,
+       ``BVALID`` and ``RVALID`` fall at the first ``aclk`` edge that samples
+       ``axi_aresetn`` low and stay low while it is asserted. Order traffic
+       and every setting are untouched, and a table access already passed to
+       the core finishes without an answer.
    * - both
      - 8 ``clk`` cycles
      - as both of the above
@@ -363,7 +367,8 @@ on them is an estimate:
   although the constraints derate the macros' cells by 10% instead of 5% to
   cover it;
 - the macros' arcs inside the three Liberty views;
-- the block's power, of which about 90 mW comes from the macros' Liberty;
+- the block's power, of which 90.1 mW comes from the macros: 64.6 mW from
+  their Liberty and the 1.5 mW each that the specification adds;
 - the static IR drop, which uses that power with 1.5 mW a macro added;
 - the register files' layout, because the kit's GDS of them is empty.
 
@@ -378,13 +383,8 @@ Open items
   and without on-chip variation only.
 - No metal-only change has been made with the spare cells yet.
 
-Figures of release 1.2: commit c7a43fb (RTL of commit da2015a), from its
-release run on a clean checkout (run record "Release 1.2"). Release 1.1
-(commit 86ef720) had setup +24.1 ps, hold +9.01 ps at FF, the AXI tree
-8.3 ps (SS) and 9.6 ps (FF) ahead of the core tree, no spare cells and
-102.3 mW (run record "Release 1.1"); release 1.0 (commit 69d9b75) had
-setup +20.6 ps, hold +3.50 ps at FF and 102.4 mW (run record "Release
-1.0").
+Figures of release 1.3: commit 55876ea, from its release build on a clean
+checkout (run record "Release 1.3").
 
 .. list-table::
    :header-rows: 1
@@ -393,16 +393,16 @@ setup +20.6 ps, hold +3.50 ps at FF and 102.4 mW (run record "Release
    * - figure
      - value
    * - setup WNS at SS, ``func`` and ``mbist``
-     - +41.4 ps
+     - +26.2 ps
    * - hold WNS at FF, every mode
-     - +9.00 ps
+     - +9.07 ps
    * - static IR drop from the bumps, VDD and VSS
-     - 1.73% and 1.72%
+     - 1.72% and 1.72%
    * - mean insertion delay of ``core_clk``, slow and fast
-     - 315.3 ps and 190.0 ps
+     - 307.2 ps and 185.0 ps
    * - mean insertion delay of ``axi_clk``, slow and fast
-     - 317.5 ps and 186.4 ps
+     - 311.3 ps and 180.7 ps
    * - spare groups; spare and tie cells
-     - 70; 770 and 70
+     - 71; 781 and 71
    * - power at the workload (estimate)
      - 102.6 mW

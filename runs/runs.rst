@@ -211,3 +211,23 @@ Runs
      - 0
      - 0
      - 8,076 um2 of cells, 56.4% utilization
+   * - bench of the reset repair on the RTL of release 1.2, ``--only bench``
+       (release-1.3.rst)
+     - da2015a RTL, 55876ea bench
+     - bench: ``resets_core`` and ``resets_axi`` fail, as they must
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 1.3, clean checkout, ``make signoff`` and ``--release`` (release-1.3.rst)
+     - 55876ea
+     - GDS, SIGNOFF PASS in both, ``make signoff`` status 0, own scripts
+       pass, 3,076 hold cells, 71 spare groups
+     - +26.2
+     - 0
+     - +9.07 (FF)
+     - 0
+     - 0
+     - 8,117 um2 of cells, 56.4% utilization
