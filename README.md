@@ -35,10 +35,10 @@ it. The die is 149.472 x 164.16 um, one 0.432 um width step wider than
 release 1.2's, because the flow sizes the core from the synthesised area
 (run record "Release 1.3", with the figures against release 1.2).
 
-The flow synthesises for delay with LVT, RVT and SLVT cells, sizes the core
-at 52% of the synthesised area, places the macros in fixed columns, swaps
-in scan flops and stitches 40 chains by the min-cut partitioning that the
-plan cites, and puts groups of spare cells (two scan flops, two inverters,
+The flow synthesises to LVT cells (the repair steps may swap to SLVT),
+sizes the core at 52% of the synthesised area, places the macros from the
+data flow by script, swaps in scan flops and stitches 40 chains by the
+min-cut partitioning that the plan cites, and puts groups of spare cells (two scan flops, two inverters,
 a buffer, NAND2, NOR2, AO21, OA21, XOR2 and AO22 as the multiplexer, with a
 tie-low cell) among the registers after global placement, `dont_touch`
 through every repair, their flops clocked from the tree's leaf nets and out
