@@ -548,7 +548,7 @@ nothing, and a read of ``TBL_CMD`` returns 0.
    * - 0x014
      - ``SEQUENCE``
      - RO
-     - the sequence number that the next decision will carry
+     - the sequence number of the next decision taken at the egress
    * - 0x020
      - ``ORDERS``
      - RO
