@@ -166,6 +166,12 @@ Open:
   mutant, and no test was written for it. This rests on reasoning over the
   RTL; the sign-off command's equivalence proof allows any inputs and
   counts the mutant as a survivor.
+- The bench's counter checks accept `DECISIONS`, `REJECTS` and `SEQUENCE`
+  anywhere from the count taken at the egress to that count plus the
+  orders inside the block, so a counter that stepped when the engine
+  decides would pass them too. That the three count at the egress rests on
+  the RTL, where each steps on a take at the egress, and no test pins it.
+  This was found by reading the checks; no mutant was run against it.
 - The outline follows the synthesised area: the flow sizes the core at 52%
   of it, so the RTL repair of release 1.3 moved the die from 149.04 to
   149.472 um in width. Pinning the outline across releases has not been
